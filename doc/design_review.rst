@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was read against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. Nothing was run
+for the review itself. Each fault found is listed below with the change made to
+the plan and the test or run that covers it. The bench runs are named as in the
+specification, section Verification. A later change to the architecture gets
+the same treatment and a new row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two puts record the same gap (P, S), for example keys 27 and 25 between
+       10 and 30, or one key twice with sequences 10 and 11. The first links.
+       The second had written its record with next = S and then sets P.next to
+       itself, so the first put's node drops out of every level and out of the
+       flushed run.
+     - high
+     - A put takes its bank's link token before it writes its record. Under the
+       token it reads each recorded predecessor again, steps right while the
+       next node sorts ahead of it, writes its record with the successors it
+       found and links bottom-up.
+     - Pipeline model with two puts in one gap in both link orders; bench run
+       ``gap``.
+   * - R2
+     - Puts of K with sequences 10 and 11 are in flight when a get of K with
+       snapshot 10 is accepted. An in-flight match that keeps only the newest
+       entry (11) drops it for being above the bound, and the search has
+       already passed K before 10 links, so the get answers absent. A delete in
+       flight was not matched at all, and the match had 8 entries where up to
+       10 contexts are allowed.
+     - high
+     - The get is matched against every put and delete context in flight
+       (``NUM_CONTEXTS`` entries) and keeps the highest sequence at or below its
+       bound as a fifth candidate for the merge.
+     - Message model; bench run ``ordering``.
+   * - R3
+     - A put with a long search takes node 510 and a put with a short search
+       takes node 511 and links first. Freezing on "all nodes allocated and the
+       last put linked" starts the flush while node 510 is still splicing, and
+       the walk passes its key before it links. The run then has 510 entries
+       although the put was answered "written".
+     - medium
+     - A bank freezes only when all 511 nodes are allocated and its count of
+       allocated but unlinked puts is zero.
+     - Message model; bench run ``last_nodes``.
+   * - R4
+     - With ``scan_en`` held at 0 in the flow, no shift path gets hold repair.
+       With it held at 1, the timer passes no edge through the clock gates. At
+       FF a scan hop (clock-to-QN about 32 ps against up to 28 ps of SI hold,
+       plus 10 ps of uncertainty) fails with 20 ps of clock skew.
+     - medium
+     - The flow's constraints leave ``scan_en`` free so that repair sees both
+       kinds of path. Only the sign-off mode files set it by case analysis.
+       Chains are stitched by location within each clock.
+     - Sign-off slack in ``shift`` at FF; scan shift simulation of every chain
+       on the routed netlist.
+   * - R5
+     - A core reset at beat 300 of a run drops ``flush_tvalid`` without
+       ``flush_tlast``. The DRAM writer is not reset with the engine, so the next
+       run's 511 beats join the cut run into one packet of 811 beats.
+     - medium
+     - Bit 210 of the flush beat marks the first entry of a run. The interface
+       and the integration notes tell the receiver to drop an open packet when
+       a first entry arrives.
+     - Bench run ``core_reset`` (reset at the first, a middle and the last beat
+       of a run).
+   * - R6
+     - The 80 ps skew target covers SRAM clock pins and flops together. The lead
+       an SRAM needs for its 50 ps hold at FF, clock gates on some branches
+       only, and tap subtrees built apart add up to 60 to 100 ps.
+     - high
+     - One clock-gate stage for every sink at the same tree level, with
+       always-enabled gates on groups that are never gated. The gated nets are
+       listed to the tree builder. The skew budget is written down (SRAM lead
+       20 ps, gate residual 25 ps, trunk 20 ps, leaf 15 ps) and the lead is
+       reported as a figure.
+     - Clock report from the routed database at SS and FF.
+   * - R7
+     - One leaf net carrying an SRAM clock pin (about 25 fF), its 128 capture
+       flops (about 60 fF) and 200 um of wire (about 30 fF) has about 69 ps of
+       clock slew at TT from a BUFx24, over the 60 ps limit.
+     - medium
+     - The SRAM clock pins are taken off the net before the tree is built and
+       driven from the parent of the leaves that clock their registers.
+     - Sign-off clocks check (clock slew); clock report.
+   * - R8
+     - A search at 511 entries takes about 16 reads rather than 12, and a put
+       about 19 issue slots, so the active bank is about 75% busy at one
+       operation per 24 cycles. The per-bank context copies give 16,000 to
+       21,000 flops, so the core is nearer 365 by 182 um.
+     - low
+     - Figures corrected in the plan. The model and the workload run confirm
+       the throughput, and the first synthesis fixes the outline.
+     - Bench run ``workload`` (``FIGURE cycles_per_op``); first synthesis in the
+       run records.
+   * - R9
+     - Key K has locator A in an older DRAM run and locator B in bank 0, which
+       is being flushed. The DRAM writer takes the last beat into its input
+       queue, bank 0 stops being searchable at that handshake, and a get of K
+       accepted just after answers absent. The host looks in the older runs
+       before the new run is listed and finds A.
+     - high
+     - The DRAM writer holds ``flush_tready`` low on the last beat of a run
+       until the whole run is visible to the host's lookups. The interface and
+       the integration notes state the rule.
+     - Bench run ``rotation``, whose sink holds the last beat and checks gets
+       around the handshake.

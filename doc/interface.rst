@@ -1,0 +1,457 @@
+Memtable engine interface
+=========================
+
+The memtable engine takes puts, deletes and gets from the host command processor
+on its west edge, answers each command once on the response port, and streams
+every full memtable as a sorted run to the DRAM writer on its east edge. An APB
+slave on the south edge gives access to control, status and the sequence
+counter. This document is the contract that the testbench checks. Everything
+that a port shows, and every outcome where two requests meet on one key, bank or
+resource, is stated here. Where the order of two events is left open, that is
+said too.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``
+     - in
+     - Core clock, 1,072 ps (933 MHz). Every port except the APB and scan ports is sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion. Synchronized inside.
+   * - ``apb_clk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``.
+   * - ``apb_rst_n``
+     - in
+     - APB reset, active low, asynchronous assertion. Synchronized inside.
+
+Command port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``cmd_valid``
+     - in
+     - 1
+   * - ``cmd_ready``
+     - out
+     - 1
+   * - ``cmd_data``
+     - in
+     - 256
+
+A command is accepted in a cycle where ``cmd_valid`` and ``cmd_ready`` are both
+high. ``cmd_ready`` is driven from a register and does not depend on
+``cmd_valid`` or ``cmd_data`` in the same cycle. Commands are taken in port
+order, and "accepted before" below always means earlier in that order.
+
+.. list-table:: Command word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - [127:0]
+     - key
+     - all opcodes
+   * - [143:128]
+     - tag
+     - returned in the response
+   * - [191:144]
+     - snapshot sequence
+     - gets
+   * - [173:144]
+     - value locator
+     - puts
+   * - [193:192]
+     - opcode
+     - 0 get, 1 put, 2 delete, 3 reserved
+   * - [255:194]
+     - unused
+     - ignored
+
+Bits that an opcode does not use are ignored. A delete carries no locator.
+
+Response port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``rsp_valid``
+     - out
+     - 1
+   * - ``rsp_ready``
+     - in
+     - 1
+   * - ``rsp_data``
+     - out
+     - 128
+
+A response leaves in a cycle where ``rsp_valid`` and ``rsp_ready`` are both high.
+Once ``rsp_valid`` is high, it stays high and ``rsp_data`` stays stable until the
+response is taken (outside a core reset).
+
+.. list-table:: Response word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - tag
+   * - [19:16]
+     - status
+   * - [49:20]
+     - locator
+   * - [63:50]
+     - zero
+   * - [111:64]
+     - sequence
+   * - [127:112]
+     - zero
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Sent for
+     - Locator
+     - Sequence
+   * - 0
+     - found
+     - a get whose newest visible entry is a put
+     - the put's locator
+     - the put's sequence
+   * - 1
+     - deleted
+     - a get whose newest visible entry is a delete
+     - 0
+     - the delete's sequence
+   * - 2
+     - absent
+     - a get that sees no entry of its key
+     - 0
+     - 0
+   * - 3
+     - written
+     - a put or delete, once it is linked into its bank
+     - the put's locator (0 for a delete)
+     - the sequence given to it
+   * - 4
+     - error
+     - a command with the reserved opcode 3
+     - 0
+     - 0
+
+Every accepted command gets exactly one response, and responses may leave in any
+order. Tags are returned as given and need not be unique.
+
+Flush stream
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``flush_tvalid``
+     - out
+     - 1
+   * - ``flush_tready``
+     - in
+     - 1
+   * - ``flush_tdata``
+     - out
+     - 256
+   * - ``flush_tlast``
+     - out
+     - 1
+
+The stream follows AXI4-Stream: a beat moves when ``flush_tvalid`` and
+``flush_tready`` are high together, and ``flush_tvalid``, ``flush_tdata`` and
+``flush_tlast`` hold until then (outside a core reset).
+
+.. list-table:: Flush beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:0]
+     - key
+   * - [175:128]
+     - sequence
+   * - [205:176]
+     - locator (0 for a delete)
+   * - [207:206]
+     - opcode (1 put, 2 delete)
+   * - [209:208]
+     - bank
+   * - [210]
+     - first entry of a run
+   * - [255:211]
+     - zero
+
+A run is one packet: every entry of one frozen bank, in ascending key order and,
+for equal keys, in descending sequence order, with ``flush_tlast`` on the last
+entry and bit 210 on the first. Since a bank freezes only when all of its 511
+nodes hold entries, every complete run has exactly 511 beats. Runs leave in the
+order the banks froze.
+
+The DRAM writer must hold ``flush_tready`` low while the last beat of a run
+(``flush_tlast`` high) is offered, until the whole run, that entry included, can
+be found by the host's lookups in DRAM. The engine stops searching a bank at that
+handshake, so a get accepted afterwards would otherwise answer "absent" for a key
+that the host cannot find yet. When a beat with bit 210 set arrives while a
+packet is open (a core reset cut it short), the receiver drops the open packet.
+
+APB port
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+   * - ``apb_paddr``
+     - in
+     - 12
+   * - ``apb_pwdata``
+     - in
+     - 32
+   * - ``apb_prdata``
+     - out
+     - 32
+   * - ``apb_pready``
+     - out
+     - 1
+   * - ``apb_pslverr``
+     - out
+     - 1
+
+The port is an APB3 completer in ``apb_clk``. Every access takes wait states
+while it crosses to ``clk`` and back, typically four to six ``apb_clk`` cycles.
+Addresses are byte addresses of 32-bit registers; ``apb_paddr[1:0]`` is ignored.
+An access to an unlisted address, or a write to a read-only register, completes
+with ``apb_pslverr`` high and changes nothing. ``apb_prdata`` is 0 in every cycle
+where ``apb_pready`` is low, and for writes and errors.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x4C534D01
+     - fixed identifier
+   * - 0x004
+     - ``CONTROL``
+     - read/write
+     - 0
+     - bit 0 ``FLUSH_PAUSE``: while 1, no new run starts. A run already
+       started finishes. Other bits read 0 and are ignored.
+   * - 0x008
+     - ``STATUS``
+     - read
+     - see text
+     - bits [2:0], [6:4], [10:8], [14:12]: state of banks 0 to 3. Bits [17:16]:
+       the active bank. Bits [27:24]: contexts in use. Bit 31: puts are waiting
+       for an empty bank.
+   * - 0x00C
+     - ``HEIGHT_SEED``
+     - read/write
+     - 0xACE1
+     - bits [15:0]: state of the height generator. A write loads it. A write of
+       0 completes with an error and changes nothing.
+   * - 0x010
+     - ``SEQUENCE_LOW``
+     - read/write
+     - 1
+     - bits [31:0] of the next sequence to be given out. A write holds the value
+       until ``SEQUENCE_HIGH`` is written.
+   * - 0x014
+     - ``SEQUENCE_HIGH``
+     - read/write
+     - 0
+     - bits [15:0]: bits [47:32] of the next sequence. A write loads the whole
+       48-bit counter from this value and the held low word, if every bank is
+       empty and no context is in use. Otherwise it completes with an error and
+       changes nothing.
+   * - 0x018
+     - ``PUT_COUNT``
+     - read
+     - 0
+     - puts and deletes accepted, modulo 2^32
+   * - 0x01C
+     - ``GET_COUNT``
+     - read
+     - 0
+     - gets accepted, modulo 2^32
+   * - 0x020
+     - ``RUN_COUNT``
+     - read
+     - 0
+     - runs whose last beat was taken, modulo 2^32
+
+A held low word that was never written is 0 (and 1 after a core reset, the low
+word of the reset value). A read of ``SEQUENCE_LOW`` returns the counter's low
+word, not the held value.
+
+.. list-table:: Bank states in ``STATUS``
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - empty
+     - holds nothing, is not searched
+   * - 1
+     - active
+     - takes every put and delete, is searched
+   * - 2
+     - frozen
+     - full, waits for the stream, is searched
+   * - 3
+     - flushing
+     - its run is streaming, is searched
+   * - 4
+     - draining
+     - its last beat was taken; gets that were searching it finish, new gets skip it
+
+After a core reset bank 0 is active and banks 1 to 3 are empty, so ``STATUS``
+reads 0x00000001.
+
+Scan ports
+----------
+
+``scan_en`` and ``scan_in[9:0]`` are inputs and ``scan_out[9:0]`` are outputs.
+In functional operation ``scan_en`` is held at 0 and ``scan_out`` is not
+observed. Chains 0 to 8 are clocked by ``clk`` and chain 9 by ``apb_clk``.
+
+Operation
+---------
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Each accepted put or delete is given the next sequence number, starting at 1
+after a core reset and counting up by one. A get's bound is the lower of its
+snapshot and the last sequence given out before it was accepted (0 if none).
+
+Gets
+~~~~
+
+A get answers with the entry of its key that has the highest sequence at or
+below its bound, among every put and delete accepted before it whose bank was
+searchable when the get was accepted, or whose run had not yet been handed over
+(see below). A put entry answers "found", a delete entry "deleted", and no entry
+"absent". Gets see every put and delete accepted before them, even one that is
+still being linked, and none accepted after them.
+
+Example: put K (sequence 10, locator A), put K (11, B), delete K (12). A get of K
+with snapshot 9 answers absent, with 10 found A 10, with 11 found B 11, and with
+12 or more deleted 12. A get accepted between the first and second put answers
+found A 10 whatever its snapshot above 10.
+
+Puts and deletes
+~~~~~~~~~~~~~~~~
+
+A put or delete goes into the active bank and is answered "written" once it is
+linked there. Two entries with the same key and different sequences both stay
+in the bank, the newer first. Puts to one key or one gap, in any number and at
+any spacing, all end up in the bank in the order above.
+
+Bank rotation
+~~~~~~~~~~~~~
+
+Banks become active in the order 0, 1, 2, 3, 0. A bank freezes once all 511 of
+its nodes are given to puts and every one of those puts is linked. The next bank
+in order then becomes active if it is empty. While it is not, puts and deletes
+wait: the command that waits stays in the engine's input register,
+``cmd_ready`` stays low, and commands behind it (gets too) wait as well.
+
+The oldest frozen bank streams its run unless ``FLUSH_PAUSE`` is set. When its
+last beat is taken, the bank stops being searchable. A get accepted on the port
+before the cycle of that handshake searches the bank, and a get accepted more
+than 16 cycles after it does not. For a get accepted in between, either may
+happen, and both answers are right for the host, because the run can already be
+found in DRAM (see Flush stream). Once every get that was searching the bank has
+answered, the bank becomes empty.
+
+An accepted get never waits for a put. A put or delete that has to wait for an
+empty bank holds ``cmd_ready`` low, so nothing behind it is accepted until it
+goes in.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The engine holds up to ``NUM_CONTEXTS`` commands (8 in this build) between
+acceptance and the moment their response is taken, the one in the input register
+included. With all of them in use, ``cmd_ready`` stays low until a response
+leaves. Holding ``rsp_ready`` low therefore stops command intake after at most
+``NUM_CONTEXTS`` commands. Holding ``flush_tready`` low stops the stream. Once the
+active bank has frozen and no bank is empty, gets are still
+accepted and answered until the next put or delete reaches the input register,
+which then waits as above.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 64 ``clk`` cycles, and at least 6 ``apb_clk`` cycles
+     - Every bank is emptied, every command in flight is dropped without a
+       response, the sequence counter returns to 1, ``CONTROL``,
+       ``HEIGHT_SEED`` and the counters return to their reset values. A run in
+       progress stops without ``flush_tlast``.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - The APB port returns to idle. The core keeps running and its registers
+       keep their values. A write cut by the reset either takes effect whole or
+       not at all.
+
+While ``rst_n`` is low, and until the core leaves reset, ``cmd_ready``,
+``rsp_valid`` and ``flush_tvalid`` are low, so no command, response or beat moves.
+The core leaves reset within 8 ``clk`` cycles after ``rst_n`` rises. APB accesses
+made while the core is in reset complete with ``apb_pslverr`` high, read 0 and
+change nothing. While ``apb_rst_n`` is low, ``apb_pready`` is low. The two resets
+may be asserted in any order and overlap in any way.
+
+The minimum lengths cover what each reset must clear. The core reset passes a
+two-stage synchronizer and a reset pipeline of up to four stages to reach every
+core register, which takes 6 cycles, and the APB side must see the core in
+reset, through a two-stage synchronizer in ``apb_clk``, to end an access that the
+core can no longer answer. That takes up to 3 ``apb_clk`` cycles, which is 28
+``clk`` cycles. 64 cycles (68.6 ns) covers both with margin. The APB reset must
+clear its two-stage synchronizers and let the core side see the request fall,
+which takes 3 ``clk`` cycles, well inside one ``apb_clk`` cycle.

@@ -1,0 +1,338 @@
+Memtable engine specification
+=============================
+
+The memtable engine is the ingest stage of a key-value SSD controller. It takes
+puts, deletes and gets from the host command processor, keeps the newest writes
+in four skip-list memtables held in SRAM, answers gets from all four at once,
+and streams each full memtable as a sorted run to the DRAM writer. The
+controller carries four engines, one per key-space shard. This document is the
+plan the block is built to: the function, the units and their pipeline, the
+memories, the clocks and resets, the floorplan and the budgets behind them. The
+ports, formats and every ordering rule are in the interface document, which the
+testbench checks.
+
+The block is one flat ASAP7 layout with 18 SRAM macros, clocked at 933 MHz. Its
+clock is the LPDDR5-7467 transfer rate divided by eight, so a flushed run reaches
+the DRAM writer without a clock crossing.
+
+Function
+--------
+
+Each memtable is a skip list of 512 nodes in its own bank. Node 0 is the head,
+whose five forward pointers are registers, so every pointer value 0 means nil and
+each bank holds 511 entries. A node's key sits in a key SRAM and its record in a
+record SRAM at the same address.
+
+.. list-table:: Node record (128 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [47:0]
+     - sequence
+   * - [77:48]
+     - locator
+   * - [79:78]
+     - opcode (1 put, 2 delete)
+   * - [82:80]
+     - height, 1 to 5
+   * - [91:83], [100:92], [109:101], [118:110], [127:119]
+     - forward pointers of levels 0 to 4
+
+Entries are ordered by key ascending and, for equal keys, by sequence
+descending, so the newest version of a key comes first. A node N sorts before a
+target (K, S) when N's key is below K, or equal to K with a sequence above S.
+Every search moves right along a level while the next node sorts before its
+target, and drops a level otherwise.
+
+A get searches with its key and its bound, the lower of its snapshot and the
+last sequence given out before it was accepted. The first node at level 0 that
+does not sort before that target is the bank's answer if its key matches. The
+get searches every bank that is searchable when it is accepted, and in parallel
+it is compared with every put and delete still in flight. The merge answers with
+the highest sequence among the five candidates.
+
+A put (or delete) is given the next sequence number when it is accepted, a node
+of the active bank and a height. Each further level is taken with probability
+1/4, up to five levels. It searches the active bank and records its predecessor
+and successor at every level. It then takes the bank's link token, which one put
+holds at a time, reads each recorded predecessor again and steps right while the
+next node sorts before it, because another put may have linked into the same gap
+since its search. It writes its key and its whole record with the successors it
+found, and links itself bottom-up, one read-modify-write of the predecessor's
+record for each level. Every level is therefore a sorted list in every cycle, and
+a concurrent get never meets a broken one. The put is answered "written" once
+its last level is linked.
+
+Banks rotate in the order 0, 1, 2, 3. One bank is active and takes every put. It
+freezes when all 511 nodes are allocated and no put that was given one of its
+nodes is still unlinked. A put with a long search can take node 510 and link
+after a put that took node 511, so "the last node is linked" is not enough. The
+next bank becomes active if it is empty, and puts wait otherwise. The flush unit
+walks level 0 of the oldest frozen bank and streams it as one packet through two
+page buffers of 64 entries, used in turn. When the last beat is taken, the bank
+stops being searchable, and it becomes empty once the gets that were searching
+it have answered.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Place
+   * - ``command_intake``
+     - input register, decode, sequence counter, context and node allocation,
+       in-flight match of gets against puts and deletes
+     - west strip
+   * - ``context_table``
+     - ``NUM_CONTEXTS`` contexts: tag, opcode, key, bound or sequence, locator,
+       banks pending, best candidate
+     - west strip
+   * - ``bank_manager``
+     - bank states, rotation, freeze, flush start, release
+     - west strip
+   * - ``memtable_bank`` (four)
+     - per-context search state, issue scheduler, three-cycle traversal
+       pipeline, link sequencer, node writes, level-0 walk, four SRAMs, relay
+       registers for the buses that cross it
+     - its own channel between its key and record columns
+   * - ``result_merge``
+     - collects the bank results and the in-flight candidate, builds responses
+     - west strip
+   * - ``response_port``
+     - response queue and output register
+     - west strip
+   * - ``flush_unit``
+     - page buffers, stream output with skid buffer
+     - east strip
+   * - ``apb_bridge``
+     - APB completer in ``apb_clk``, four-phase handshake to the core
+     - south, west half
+   * - ``control_registers``
+     - control, status, sequence load, counters, height seed
+     - south, west half
+   * - ``height_generator``
+     - 16-bit LFSR for node heights
+     - west strip
+
+Commands enter the west strip and leave it as a start message on a broadcast
+chain that runs east through the four bank channels, registered once in each.
+Every bank keeps its own copy of each context's key and bound (176 bits), written
+once from that message, so the 128-bit compares stay next to the bank's macros
+and no wide bus switches across the die in every cycle. Each bank returns its
+results on a bus of its own that is registered once in every bank channel it
+crosses on its way west. Flush entries travel east on one shared chain, since
+only one bank streams at a time.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - node keys
+     - ``fakeram_256x128``
+     - 8
+     - two for each bank, nodes 0 to 255 and 256 to 511
+   * - node records
+     - ``fakeram_256x128``
+     - 8
+     - two for each bank, the same split
+   * - page buffers
+     - ``fakeram7_64x256``
+     - 2
+     - one page of 64 beats each
+
+SRAM contents are never cleared. A node can be reached only after its key and
+its whole record have been written. The macros have no write mask, so changing
+one pointer is a read-modify-write of the whole record. The kit's model of
+``fakeram_256x128`` ORs writes into the array and there is none for
+``fakeram7_64x256``, so the project has its own simulation models of both.
+
+Traversal step
+--------------
+
+A bank issues at most one SRAM access in each cycle. One traversal step takes
+three cycles and the context scheduler is built around that number, so up to
+three contexts interleave in a bank's pipeline.
+
+.. list-table:: Step budget at SS (1,072 ps, 32 ps uncertainty)
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Estimate
+   * - 1
+     - SRAM read at the address registered at its pins; read data captured in
+       registers next to the macro pins
+     - 240 ps clock to output with the 10% derate on the typical-only view, plus
+       wire and setup: about 330 ps
+   * - 2
+     - 128-bit key compare and 48-bit sequence compare against the context's
+       copy, which was registered at issue
+     - about 8 levels of logic: 300 to 400 ps
+   * - 3
+     - next pointer select (right or down), nil check, scheduler pick and SRAM
+       address drive
+     - 500 to 700 ps, the tightest of the three
+
+The scheduler serves a splice first, a flush read second and a search third,
+with an age order among searches so that no context starves.
+
+Throughput
+----------
+
+At 511 entries a search takes about 16 node reads: about 12 moves right and 4
+reads that overshoot. A put costs about 19 issue slots in the active bank
+(search, revalidation, node write and links) and a get about 16 in every bank.
+With puts and gets mixed evenly at one operation per 24 cycles, the active bank
+is busy about (19 + 16) / 2 / 24 = 73% of the cycles when it is nearly full. A
+get needs about 16 steps of 3 cycles, so about 60 cycles of latency with queuing,
+and about three operations must be in flight to sustain the rate, against eight
+contexts. The workload run measures the figure (section Verification).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Mode
+   * - ``clk``
+     - 1,072 ps
+     - north-west corner port
+     - functional; 10 ns in shift
+   * - ``apb_clk``
+     - 10 ns
+     - south edge
+     - functional and shift
+
+``clk`` drives one tree from the corner port to every core flop, clock gate and
+SRAM clock pin. A trunk with non-default rules runs on M6 and M7 from the corner
+to the middle of the die, and taps off it feed the west strip, each bank channel
+and the east strip. Every sink sees exactly one clock-gate stage, and the gates
+stand at the same level of the tree, at the taps. Groups that are never gated
+get an always-enabled gate of the same cell, so gated and free branches are built
+alike. Below the gates the tree builder works to a skew bound on the gated nets
+listed to it.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Sinks
+     - Enable
+   * - ``u_clock_gate_west``
+     - west strip, control registers
+     - always
+   * - ``u_clock_gate_relay_0`` to ``_3``
+     - relay registers in each bank channel
+     - always
+   * - ``u_clock_gate_bank_0`` to ``_3``
+     - each bank's logic and its four SRAM clock pins
+     - the bank is not empty, or is being cleared
+   * - ``u_clock_gate_east``
+     - flush unit and page buffers
+     - a run is being streamed or the page buffers hold entries
+
+The SRAM clock pins are taken off the net before the tree is built, because the
+tree builder would otherwise put them on a macro tree of their own. Each pin is
+then driven from the parent of the leaves that clock the registers driving its
+address and write data, since one leaf cannot carry a macro pin and 128 capture
+flops within the 60 ps clock slew limit. The pin is scheduled about 20 ps ahead
+of those registers. The macros need 50 ps of hold on their inputs, and about
+12 ps of clock lead covers it at FF, so the hold margin at the macro inputs comes
+from the schedule rather than from hold buffers.
+
+.. list-table:: Skew budget (80 ps at SS and FF)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - SRAM clock lead
+     - 20 ps
+   * - residual between gate stages
+     - 25 ps
+   * - trunk and tap error
+     - 20 ps
+   * - leaf spread
+     - 15 ps
+
+The insertion delay target is 350 ps at SS and FF, SRAM pins included. The clock
+report gives each SRAM pin's lead as a figure.
+
+Resets
+------
+
+Each clock domain has a reset synchronizer built from two non-scan
+``DFFASRHQNx1`` cells, which asserts at once and releases on the clock. The
+synchronized core reset is then pipelined across the die as a synchronous reset,
+because the kit's scan flops have no asynchronous reset. While a domain is in
+reset, its ports accept nothing: ``cmd_ready``, ``rsp_valid``, ``flush_tvalid`` and
+``apb_pready`` are gated by the synchronized reset. The minimum lengths and the
+effect of each reset are in the interface document.
+
+Scan
+----
+
+Every flop except the reset synchronizers is a scan flop (``SDFHx1``, whose
+output inverts). There are 10 chains, stitched by location within each clock:
+chains 0 to 8 on ``clk`` and chain 9 on ``apb_clk``, so no lockup latch is needed.
+No chain ends on the first stage of a synchronizer. The clock gates are
+``ICGx1_ASAP7_75t_R`` behind a wrapper, with ``scan_en`` on their test enable.
+The flow's own constraints leave ``scan_en`` free, so that hold repair sees the
+functional and the shift paths in one session. Only the sign-off mode files
+hold it by case analysis, at 0 in ``func`` and 1 in ``shift``.
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall, at 53% utilization of the core by cells
+and macros. The macros take 25,584 um² (16 of 16.72 by 84 um and 2 of 33.25 by
+46.8 um).
+
+- Eight macro columns, two macros high (168 um), stand flush with the north and
+  south core edges. The rows between the two macros of each column form a
+  west-east mid strip.
+- Each bank is two columns. The key column is mirrored so that its pins face
+  east and the record column faces west, so both face the bank channel between
+  them. The bank's registers, compare logic and scheduler sit in that channel,
+  against its four macros. The north macros are flipped so that every SRAM
+  clock pin lies next to the mid strip.
+- Banks 0 to 3 run west to east. The west strip holds the command intake,
+  contexts, merge and response port next to the west edge pins. The east strip
+  holds the flush unit and the two page buffers in the south-east corner, pins
+  facing the flush logic, with the stream pins on the east edge north of them.
+- The buses that cross banks (the broadcast chain, the results going west, the
+  flush entries going east) route over the macros on M5 to M7 and are registered
+  once in each bank channel.
+- Signals use M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry
+power only, with macro grids joining the SRAMs' M4 pins. Power enters through the
+controller's bump array, which has each rail's bumps on a 50 um grid landing on
+the M9 straps as 16 um pads. Those landing points are the power sources of the
+IR-drop analysis. Each SRAM counts 3 mW. The drop limit is 3% per rail, which is
+the block's share, since the chip's own drop adds to it.
+
+Verification
+------------
+
+The self-checking testbench drives the ports only and checks every response and
+every flushed run against a transaction-level reference model written from the
+interface document. The protocol behind the banks is model-checked first, in two
+Murphi models (``make model``): one of the messages and one of a bank's pipeline
+cycle by cycle.
