@@ -1,0 +1,21 @@
+# The tools of the flow and their command lines
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+SIMULATOR := poppy
+FLOW_TOOLS := gatesyn laypnr eqcheck
+
+# Each stage's hash takes in the tools' versions, so a new version runs the flow again
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -n 1; laypnr -version 2>&1 | head -n 1; eqcheck --version 2>&1 | head -n 1)
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+EQUIVALENCE = tools/equivalence
+
+# Messages that fail a stage although the tool went on: constraints that match nothing, grids that can't be
+# repaired, errors
+FATAL_MESSAGES := tools/fatal_messages
+
+# Commands of the layout tool's own, sourced by every layout stage
+LAYOUT_HOOKS := tools/hooks.tcl
