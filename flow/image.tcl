@@ -1,0 +1,9 @@
+# Picture of a stage's layout, from its DEF: cells and macros, without the power grid
+source [file join [file dirname [info script]] settings.tcl]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/* false} $::env(IMAGE_FILE)

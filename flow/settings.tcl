@@ -1,0 +1,78 @@
+# Settings of the layout flow, by stage
+
+# Design and build folder
+set design memtable_engine
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# Kit views
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    }
+}
+lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib
+set rc_settings $platform/setRC.tcl
+set tracks $platform/openRoad/make_tracks.tcl
+
+# Synthesis maps every register to DFFHQNx1, whose scan twin is SDFHx1. Clock gates and the reset synchronizers'
+# flops come only from the RTL, and the kit's small cells with crowded pins are left out.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DHL* DLL* SDF* ICG* DFFASRHQN*}
+set synth_units {command_intake context_table bank_manager memtable_bank result_merge response_port flush_unit
+    apb_bridge control_registers height_generator}
+
+# Layout repair keeps to the same cells, with the scan flops in place of the plain ones
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DHL* DLL* SDFL* ICG* DFFASRHQN*}
+
+# Floorplan
+set site asap7sc7p5t
+set utilization 0.53
+set aspect 2.0
+set core_margin 2.16
+set west_strip 35.0
+set east_logic 36.0
+set min_mid_strip 7.0
+set min_tap_row 14.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macros by hierarchy: banks from west to east, each with its key and record SRAMs for nodes 0 to 255 (south)
+# and 256 to 511 (north), and the flush unit's page buffers
+set bank_instances {u_bank_0 u_bank_1 u_bank_2 u_bank_3}
+set bank_macro fakeram_256x128
+set bank_macro_roles {key_south *key*low* key_north *key*high* record_south *record*low* record_north *record*high*}
+set flush_instance u_flush_unit
+set page_macro fakeram7_64x256
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_pin_layer M7
+set clock_pin_inset 4.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m8 {width 1.4 spacing 4.0 pitch 10.8 offset 2.85}
+set strap_m9 {width 1.6 spacing 23.4 pitch 50.0 offset 12.5}
+set cut_pitch_m6_m9 {0.34 0.114}
+set cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_twin {DFFHQN SDFH}
+set core_chains 9
+set apb_chain 9
+set synchronizer_stages {first_stage second_stage}
+set scan_band 5.0
+
+# Placement
+set place_density 0.62
+set signal_layers {M2 M7}

@@ -1,0 +1,62 @@
+# Views, constraints and wire values shared by every stage
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+
+# Open the design: the synthesized netlist for the floorplan, the previous stage's database after it
+proc open_design {stage {sdc constraints/flow.sdc}} {
+    global build design
+    if {$stage eq "netlist"} {
+        read_verilog $build/1_synth.v
+        link_design $design
+    } else {
+        read_db $build/$stage.odb
+    }
+    read_sdc $sdc
+    source $::rc_settings
+    set_dont_use $::dont_use
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        source $::env(FLOW_HOOKS)
+    }
+}
+
+# Save a stage as a database and as DEF
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+# Find instances by master and name pattern, sorted by name
+proc instances_of {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Every supply pin on its net
+proc check_supplies {} {
+    set open_pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open_pins
+            }
+        }
+    }
+    if {$open_pins} {
+        error "$open_pins supply pins are not connected"
+    }
+}

@@ -1,0 +1,100 @@
+include = "signoff/memtable_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan inputs in the functional mode, where scan_en holds the chains off: the shift mode's share of the period,
+# which the flow times them with
+[[timing.port]]
+name = ["scan_in[9]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the reset synchronizers for its scan twin and stitches the chains after placement; the RTL ties scan_out low"
+
+# Bits that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[194]", "cmd_data[195]", "cmd_data[196]", "cmd_data[197]", "cmd_data[198]", "cmd_data[199]",
+    "cmd_data[200]", "cmd_data[201]", "cmd_data[202]", "cmd_data[203]", "cmd_data[204]", "cmd_data[205]",
+    "cmd_data[206]", "cmd_data[207]", "cmd_data[208]", "cmd_data[209]", "cmd_data[210]", "cmd_data[211]",
+    "cmd_data[212]", "cmd_data[213]", "cmd_data[214]", "cmd_data[215]", "cmd_data[216]", "cmd_data[217]",
+    "cmd_data[218]", "cmd_data[219]", "cmd_data[220]", "cmd_data[221]", "cmd_data[222]", "cmd_data[223]",
+    "cmd_data[224]", "cmd_data[225]", "cmd_data[226]", "cmd_data[227]", "cmd_data[228]", "cmd_data[229]",
+    "cmd_data[230]", "cmd_data[231]", "cmd_data[232]", "cmd_data[233]", "cmd_data[234]", "cmd_data[235]",
+    "cmd_data[236]", "cmd_data[237]", "cmd_data[238]", "cmd_data[239]", "cmd_data[240]", "cmd_data[241]",
+    "cmd_data[242]", "cmd_data[243]", "cmd_data[244]", "cmd_data[245]", "cmd_data[246]", "cmd_data[247]",
+    "cmd_data[248]", "cmd_data[249]", "cmd_data[250]", "cmd_data[251]", "cmd_data[252]", "cmd_data[253]",
+    "cmd_data[254]", "cmd_data[255]"]
+reason = "the command word ends at the opcode in bit 193; the upper bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["flush_tdata[211]", "flush_tdata[212]", "flush_tdata[213]", "flush_tdata[214]", "flush_tdata[215]",
+    "flush_tdata[216]", "flush_tdata[217]", "flush_tdata[218]", "flush_tdata[219]", "flush_tdata[220]",
+    "flush_tdata[221]", "flush_tdata[222]", "flush_tdata[223]", "flush_tdata[224]", "flush_tdata[225]",
+    "flush_tdata[226]", "flush_tdata[227]", "flush_tdata[228]", "flush_tdata[229]", "flush_tdata[230]",
+    "flush_tdata[231]", "flush_tdata[232]", "flush_tdata[233]", "flush_tdata[234]", "flush_tdata[235]",
+    "flush_tdata[236]", "flush_tdata[237]", "flush_tdata[238]", "flush_tdata[239]", "flush_tdata[240]",
+    "flush_tdata[241]", "flush_tdata[242]", "flush_tdata[243]", "flush_tdata[244]", "flush_tdata[245]",
+    "flush_tdata[246]", "flush_tdata[247]", "flush_tdata[248]", "flush_tdata[249]", "flush_tdata[250]",
+    "flush_tdata[251]", "flush_tdata[252]", "flush_tdata[253]", "flush_tdata[254]", "flush_tdata[255]"]
+reason = "a flush beat ends at the first-entry bit 210; the upper bits of the stream are driven low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a two-stage synchronizer in its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in shift the tester holds both resets inactive and the scan flops take SI"
+
+# APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "four-phase handshake: the request crosses into clk and the acknowledge into apb_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_write", "u_apb_bridge.request_write_data",
+    "u_apb_bridge.response_error", "u_apb_bridge.response_read_data"]
+reason = "held stable while the request or the acknowledge is up, and taken only behind the synchronized handshake"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
