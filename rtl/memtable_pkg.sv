@@ -61,7 +61,7 @@ package memtable_pkg;
     logic [CONTEXT_ID_BITS-1:0] context_id;
     logic kind;
     logic hit;
-    logic [SEQUENCE_BITS-1:0] sequence;
+    logic [SEQUENCE_BITS-1:0] sequence_number;
     logic [LOCATOR_BITS-1:0] locator;
     logic [1:0] opcode;
   } result_t;
@@ -70,7 +70,7 @@ package memtable_pkg;
   typedef struct packed {
     logic valid;
     logic [KEY_BITS-1:0] key;
-    logic [SEQUENCE_BITS-1:0] sequence;
+    logic [SEQUENCE_BITS-1:0] sequence_number;
     logic [LOCATOR_BITS-1:0] locator;
     logic [1:0] opcode;
     logic [1:0] bank;
