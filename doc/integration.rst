@@ -94,8 +94,8 @@ Resets
 ------
 
 ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and synchronized inside.
-The core reset must be held for at least 64 ``clk`` cycles and at least 6
-``apb_clk`` cycles. The APB reset must be held for at least 4 ``apb_clk`` cycles.
+The core reset must be held for at least 64 ``clk`` cycles, and the APB reset for
+at least 4 ``apb_clk`` cycles.
 Either can be asserted alone. The interface document gives what each does.
 
 Power

@@ -298,8 +298,9 @@ where ``apb_pready`` is low, and for writes and errors.
      - read/write
      - 0
      - bits [15:0]: bits [47:32] of the next sequence. A write loads the whole
-       48-bit counter from this value and the held low word, if every bank is
-       empty and no context is in use. Otherwise it completes with an error and
+       48-bit counter from this value and the held low word, if no bank holds
+       an entry (the active bank has given out no node and every other bank is
+       empty) and no context is in use. Otherwise it completes with an error and
        changes nothing.
    * - 0x018
      - ``PUT_COUNT``
@@ -317,9 +318,9 @@ where ``apb_pready`` is low, and for writes and errors.
      - 0
      - runs whose last beat was taken, modulo 2^32
 
-A held low word that was never written is 0 (and 1 after a core reset, the low
-word of the reset value). A read of ``SEQUENCE_LOW`` returns the counter's low
-word, not the held value.
+The held low word is 1 after a core reset, the low word of the counter's reset
+value. A read of ``SEQUENCE_LOW`` returns the counter's low word, not the held
+value.
 
 .. list-table:: Bank states in ``STATUS``
    :header-rows: 1
@@ -429,7 +430,7 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 64 ``clk`` cycles, and at least 6 ``apb_clk`` cycles
+     - 64 ``clk`` cycles
      - Every bank is emptied, every command in flight is dropped without a
        response, the sequence counter returns to 1, ``CONTROL``,
        ``HEIGHT_SEED`` and the counters return to their reset values. A run in
@@ -448,10 +449,10 @@ change nothing. While ``apb_rst_n`` is low, ``apb_pready`` is low. The two reset
 may be asserted in any order and overlap in any way.
 
 The minimum lengths cover what each reset must clear. The core reset passes a
-two-stage synchronizer and a reset pipeline of up to four stages to reach every
-core register, which takes 6 cycles, and the APB side must see the core in
-reset, through a two-stage synchronizer in ``apb_clk``, to end an access that the
-core can no longer answer. That takes up to 3 ``apb_clk`` cycles, which is 28
-``clk`` cycles. 64 cycles (68.6 ns) covers both with margin. The APB reset must
-clear its two-stage synchronizers and let the core side see the request fall,
-which takes 3 ``clk`` cycles, well inside one ``apb_clk`` cycle.
+two-stage synchronizer, a reset pipeline of three stages and the port register
+before every core register and port is cleared, which takes 6 cycles. The APB
+side never has to see the core reset, because the core side of the APB handshake
+keeps running through it and answers every request with an error while the core
+is in reset. 64 cycles (68.6 ns) leaves a wide margin over the 6 that are needed.
+The APB reset must clear its two-stage synchronizers, and the core side must see
+the request fall, which takes 3 ``clk`` cycles, well inside one ``apb_clk`` cycle.
