@@ -411,7 +411,7 @@ goes in.
 Back-pressure
 ~~~~~~~~~~~~~
 
-The engine holds up to ``NUM_CONTEXTS`` commands (8 in this build) between
+The engine holds up to ``NUM_CONTEXTS`` commands (6 in this build) between
 acceptance and the moment their response is taken, the one in the input register
 included. With all of them in use, ``cmd_ready`` stays low until a response
 leaves. Holding ``rsp_ready`` low therefore stops command intake after at most

@@ -188,7 +188,16 @@ module command_intake
   assign hold_mask = (input_valid && input_is_get) ? input_mask : '0;
   assign put_waiting = input_valid && input_is_put && !active_valid;
 
-  // Sequence counter
+  // Sequence counter, incremented as two halves so that the upper carry chain runs beside the lower one
+  localparam int HALF_BITS = SEQUENCE_BITS / 2;
+
+  logic [HALF_BITS-1:0] sequence_low_next;
+  logic [HALF_BITS-1:0] sequence_high_next;
+
+  assign sequence_low_next = next_sequence[HALF_BITS-1:0] + HALF_BITS'(1);
+  assign sequence_high_next = (&next_sequence[HALF_BITS-1:0]) ? next_sequence[SEQUENCE_BITS-1:HALF_BITS] + HALF_BITS'(1)
+                                                               : next_sequence[SEQUENCE_BITS-1:HALF_BITS];
+
   always_ff @(posedge clock) begin
     if (reset) begin
       next_sequence <= SEQUENCE_BITS'(1);
@@ -197,7 +206,7 @@ module command_intake
       next_sequence <= sequence_load_value;
       last_sequence <= sequence_load_last;
     end else if (put_dispatch) begin
-      next_sequence <= next_sequence + SEQUENCE_BITS'(1);
+      next_sequence <= {sequence_high_next, sequence_low_next};
       last_sequence <= next_sequence;
     end
   end

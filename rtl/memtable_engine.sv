@@ -1,11 +1,11 @@
 // Memtable ingest engine: puts, deletes and gets on the west edge, four skip-list banks, flushed runs on the east
-// edge and an APB register port on the south edge. The core reset is synchronized once and pipelined as a
+// edge and an APB register port on the south edge. The core reset is synchronized in the west and pipelined as a
 // synchronous reset into the west strip, every bank channel and the east strip, three stages deep everywhere, so
 // every unit leaves reset in the same cycle; the ports open one cycle later.
 module memtable_engine
   import memtable_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 8
+  parameter int NUM_CONTEXTS = 6
 ) (
   input  logic clk,
   input  logic rst_n,
