@@ -11,6 +11,7 @@ module bank_context_store
   input  logic clock,
   input  logic reset,
   input  logic clear,
+  input  logic check_enable,
 
   input  logic start_valid,
   input  broadcast_t start_message,
@@ -82,17 +83,12 @@ module bank_context_store
   assign holder_index = holder[CONTEXT_BITS-1:0];
   assign step_search = step.access.valid && (step.access.kind == ACCESS_SEARCH);
 
-  // Checks start once a reset has been seen
-  logic checking;
+  // Checks wait until the unit has been through a reset. check_enable is the core reset synchronizer's
+  // output, which falls as soon as rst_n does, whatever the start state, and rises only after the
+  // pipelined reset has reached this unit.
   logic checked;
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
-  assign checked = checking && !reset;
+  assign checked = check_enable && !reset;
 
   for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_context
     logic starting;
@@ -214,18 +210,40 @@ module bank_context_store
       checked && !clear && link_finish && holding |-> (state[c] == CONTEXT_SPLICE));
   end
 
-  // Read-back for the compare and the link
-  assign target_key = key[target_context[CONTEXT_BITS-1:0]];
-  assign target_bound = bound[target_context[CONTEXT_BITS-1:0]];
-  assign compare_is_put = is_put[compare_context[CONTEXT_BITS-1:0]];
-  assign compare_bound_node = bound_node[compare_context[CONTEXT_BITS-1:0]];
-  assign compare_pointers = current_pointers[compare_context[CONTEXT_BITS-1:0]];
-  assign holder_node = node[holder_index];
-  assign holder_height = height[holder_index];
-  assign holder_locator = locator[holder_index];
-  assign holder_opcode = opcode[holder_index];
-  assign holder_predecessors = predecessors[holder_index];
-  assign holder_successors = successors[holder_index];
+  // Read-back for the compare and the link. An index past the last context reads zero, so that the
+  // select is the same in simulation and in every netlist when NUM_CONTEXTS is not a power of two.
+  always_comb begin
+    target_key = '0;
+    target_bound = '0;
+    compare_is_put = 1'b0;
+    compare_bound_node = '0;
+    compare_pointers = '0;
+    holder_node = '0;
+    holder_height = '0;
+    holder_locator = '0;
+    holder_opcode = '0;
+    holder_predecessors = '0;
+    holder_successors = '0;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (target_context[CONTEXT_BITS-1:0] == CONTEXT_BITS'(c)) begin
+        target_key = key[c];
+        target_bound = bound[c];
+      end
+      if (compare_context[CONTEXT_BITS-1:0] == CONTEXT_BITS'(c)) begin
+        compare_is_put = is_put[c];
+        compare_bound_node = bound_node[c];
+        compare_pointers = current_pointers[c];
+      end
+      if (holder_index == CONTEXT_BITS'(c)) begin
+        holder_node = node[c];
+        holder_height = height[c];
+        holder_locator = locator[c];
+        holder_opcode = opcode[c];
+        holder_predecessors = predecessors[c];
+        holder_successors = successors[c];
+      end
+    end
+  end
 
   // One link token
   a_one_splice: assert property (@(posedge clock)

@@ -9,6 +9,7 @@ module bank_flush_walker
   input  logic clock,
   input  logic reset,
   input  logic clear,
+  input  logic check_enable,
 
   input  logic flush_start,
   input  logic [NODE_BITS-1:0] first_node,
@@ -71,17 +72,12 @@ module bank_flush_walker
     entry.last = arrived_next == '0;
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
+  // Checks wait until the unit has been through a reset. check_enable is the core reset synchronizer's
+  // output, which falls as soon as rst_n does, whatever the start state, and rises only after the
+  // pipelined reset has reached this unit.
   logic checked;
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
-  assign checked = checking && !reset;
+  assign checked = check_enable && !reset;
 
   a_walk_order: assert property (@(posedge clock)
     checked && !clear && arrived |-> in_flight && active && (compare_access.node == next_node));

@@ -8,6 +8,7 @@ module bank_issue_scheduler
 ) (
   input  logic clock,
   input  logic reset,
+  input  logic check_enable,
 
   input  logic start_valid,
   input  logic [CONTEXT_ID_BITS-1:0] start_context,
@@ -104,17 +105,12 @@ module bank_issue_scheduler
     end
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
+  // Checks wait until the unit has been through a reset. check_enable is the core reset synchronizer's
+  // output, which falls as soon as rst_n does, whatever the start state, and rises only after the
+  // pipelined reset has reached this unit.
   logic checked;
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
-  assign checked = checking && !reset;
+  assign checked = check_enable && !reset;
 
   a_one_search: assert property (@(posedge clock) checked |-> $onehot0(oldest_search));
   a_oldest_found: assert property (@(posedge clock) checked && (|search_request) |-> (|oldest_search));

@@ -9,6 +9,7 @@ module bank_link_sequencer
   input  logic clock,
   input  logic reset,
   input  logic clear,
+  input  logic check_enable,
 
   input  logic token_choice_valid,
   input  logic [CONTEXT_ID_BITS-1:0] token_choice,
@@ -174,12 +175,17 @@ module bank_link_sequencer
     end
   end
 
-  // Head node pointers
+  // Head node pointers. Here and below, a level is written through a constant slice picked by a
+  // compare, because a part-select write at a variable offset is not read alike by every tool.
   always_ff @(posedge clock) begin
     if (reset || clear) begin
       head_pointers <= '0;
     end else if (head_link) begin
-      head_pointers[level*NODE_BITS +: NODE_BITS] <= holder_node;
+      for (int l = 0; l < LEVELS; l++) begin
+        if (level == 3'(l)) begin
+          head_pointers[l*NODE_BITS +: NODE_BITS] <= holder_node;
+        end
+      end
     end
   end
 
@@ -191,10 +197,14 @@ module bank_link_sequencer
       predecessors <= holder_predecessors;
       successors <= holder_successors;
     end else if ((state == CHECK_WAIT) && check_result && (step.access.kind == ACCESS_CHECK_STEP)) begin
-      if (step.sorts_before) begin
-        predecessors[level*NODE_BITS +: NODE_BITS] <= step.access.node;
-      end else begin
-        successors[level*NODE_BITS +: NODE_BITS] <= step.access.node;
+      for (int l = 0; l < LEVELS; l++) begin
+        if (level == 3'(l)) begin
+          if (step.sorts_before) begin
+            predecessors[l*NODE_BITS +: NODE_BITS] <= step.access.node;
+          end else begin
+            successors[l*NODE_BITS +: NODE_BITS] <= step.access.node;
+          end
+        end
       end
     end
   end
@@ -257,21 +267,20 @@ module bank_link_sequencer
       write_record[RECORD_HEIGHT_LSB +: 3] = holder_height;
       write_record[RECORD_POINTER_LSB +: LEVELS*NODE_BITS] = new_pointers;
     end else begin
-      write_record[RECORD_POINTER_LSB + level*NODE_BITS +: NODE_BITS] = holder_node;
+      for (int l = 0; l < LEVELS; l++) begin
+        if (level == 3'(l)) begin
+          write_record[RECORD_POINTER_LSB + l*NODE_BITS +: NODE_BITS] = holder_node;
+        end
+      end
     end
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
+  // Checks wait until the unit has been through a reset. check_enable is the core reset synchronizer's
+  // output, which falls as soon as rst_n does, whatever the start state, and rises only after the
+  // pipelined reset has reached this unit.
   logic checked;
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
-  assign checked = checking && !reset;
+  assign checked = check_enable && !reset;
 
   // Splice invariants
   a_link_read_back: assert property (@(posedge clock)

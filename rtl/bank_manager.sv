@@ -7,6 +7,7 @@ module bank_manager
 (
   input  logic clock,
   input  logic reset,
+  input  logic check_enable,
   input  logic flush_pause,
   input  logic put_dispatch,
   input  logic [BANKS-1:0] linked,
@@ -165,18 +166,12 @@ module bank_manager
     end
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
+  // Checks run only while check_enable, the core reset synchronizer's output, is high. It falls as soon
+  // as rst_n does, whatever the start state, and rises only after the pipelined reset has reached us.
 
   // Invariants
   always_ff @(posedge clock) begin
-    if (checking && !reset) begin
+    if (check_enable && !reset) begin
       assert (!(freeze && put_dispatch)) else $error("put dispatched into a full bank");
       assert (!(run_done && !any_flushing)) else $error("run finished with no bank flushing");
       assert (!(linked != '0 && (linked & (BANKS'(1) << active_bank)) == '0)) else $error("link reported outside the active bank");

@@ -10,6 +10,7 @@ module command_intake
 ) (
   input  logic clock,
   input  logic reset,
+  input  logic check_enable,
   input  logic port_enable,
 
   // command port
@@ -399,18 +400,12 @@ module command_intake
     end
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
+  // Checks run only while check_enable, the core reset synchronizer's output, is high. It falls as soon
+  // as rst_n does, whatever the start state, and rises only after the pipelined reset has reached us.
 
   // Invariants: one winner, and the input register still holds the get during stage 2
   always_ff @(posedge clock) begin
-    if (checking && !reset) begin
+    if (check_enable && !reset) begin
       assert (!(match_valid && (input_id != match_id || !input_is_get))) else $error("get left the input register early");
       assert (!compare_valid || (winner & (winner - NUM_CONTEXTS'(1))) == '0) else $error("in-flight match picked more than one context");
     end

@@ -7,6 +7,7 @@ module context_table
 ) (
   input  logic clock,
   input  logic reset,
+  input  logic check_enable,
 
   // reservation at acceptance
   input  logic allocate,
@@ -62,21 +63,15 @@ module context_table
 
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
+  // Checks run only while check_enable, the core reset synchronizer's output, is high. It falls as soon
+  // as rst_n does, whatever the start state, and rises only after the pipelined reset has reached us.
 
   // no context is allocated twice or released while free
   always_ff @(posedge clock) begin
-    if (checking && !reset && allocate) begin
+    if (check_enable && !reset && allocate) begin
       assert ((busy & (NUM_CONTEXTS'(1) << allocate_id)) == '0) else $error("context %0d allocated while busy", allocate_id);
     end
-    if (checking && !reset && release_valid) begin
+    if (check_enable && !reset && release_valid) begin
       assert ((busy & (NUM_CONTEXTS'(1) << release_id)) != '0) else $error("context %0d released while free", release_id);
     end
   end

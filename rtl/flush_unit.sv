@@ -8,6 +8,7 @@ module flush_unit
 (
   input  logic clock,
   input  logic reset,
+  input  logic check_enable,
   input  logic port_enable,
 
   input  flush_entry_t flush_in,
@@ -282,14 +283,8 @@ module flush_unit
     end
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
+  // Checks run only while check_enable, the east core reset synchronizer's output, is high. It falls as soon
+  // as rst_n does, whatever the start state, and rises only after the pipelined reset has reached us.
 
   // Invariants: no entry without a free page, no ring overflow, and a waiting beat stays until it is taken
   logic beat_waiting;
@@ -299,7 +294,7 @@ module flush_unit
   end
 
   always_ff @(posedge clock) begin
-    if (checking && !reset) begin
+    if (check_enable && !reset) begin
       assert (!(flush_in.valid && page_full[write_page])) else $error("flush entry arrived with no free page");
       assert (!(push && !bypass && ring_count == 2'd3)) else $error("skid ring overflow");
       assert (!(beat_waiting && port_enable && !flush_tvalid)) else $error("flush_tvalid fell before the beat was taken");

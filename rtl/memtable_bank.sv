@@ -13,6 +13,7 @@ module memtable_bank
   input  logic relay_clock,
   input  logic reset,
   input  logic relay_reset,
+  input  logic check_enable,
 
   input  broadcast_t broadcast_in,
   output broadcast_t broadcast_out,
@@ -214,6 +215,7 @@ module memtable_bank
   ) u_context_store (
     .clock(clock),
     .reset(reset),
+    .check_enable(check_enable),
     .clear(clear),
     .start_valid(start_valid),
     .start_message(broadcast_out),
@@ -253,6 +255,7 @@ module memtable_bank
   bank_link_sequencer u_link_sequencer (
     .clock(clock),
     .reset(reset),
+    .check_enable(check_enable),
     .clear(clear),
     .token_choice_valid(token_choice_valid),
     .token_choice(token_choice),
@@ -289,6 +292,7 @@ module memtable_bank
   ) u_flush_walker (
     .clock(clock),
     .reset(reset),
+    .check_enable(check_enable),
     .clear(clear),
     .flush_start(flush_start),
     .first_node(pointer_at(head_pointers, 3'd0)),
@@ -308,6 +312,7 @@ module memtable_bank
   ) u_issue_scheduler (
     .clock(clock),
     .reset(reset),
+    .check_enable(check_enable),
     .start_valid(start_valid),
     .start_context(broadcast_out.context_id),
     .splice_request(splice_request),
@@ -373,17 +378,12 @@ module memtable_bank
     end
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
+  // Checks wait until the unit has been through a reset. check_enable is the core reset synchronizer's
+  // output, which falls as soon as rst_n does, whatever the start state, and rises only after the
+  // pipelined reset has reached this unit.
   logic checked;
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
-  assign checked = checking && !reset;
+  assign checked = check_enable && !reset;
 
   // Bank invariants
   a_one_access: assert property (@(posedge clock)

@@ -277,6 +277,7 @@ module memtable_engine
   ) u_command_intake (
     .clock(west_clock),
     .reset(west_reset),
+    .check_enable(core_reset_n),
     .port_enable(port_enable),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
@@ -332,6 +333,7 @@ module memtable_engine
   ) u_context_table (
     .clock(west_clock),
     .reset(west_reset),
+    .check_enable(core_reset_n),
     .allocate(allocate),
     .allocate_id(allocate_id),
     .write(context_write),
@@ -355,6 +357,7 @@ module memtable_engine
   bank_manager u_bank_manager (
     .clock(west_clock),
     .reset(west_reset),
+    .check_enable(core_reset_n),
     .flush_pause(flush_pause),
     .put_dispatch(put_dispatch),
     .linked(linked),
@@ -389,6 +392,7 @@ module memtable_engine
   ) u_result_merge (
     .clock(west_clock),
     .reset(west_reset),
+    .check_enable(core_reset_n),
     .dispatch_valid(dispatch_valid),
     .dispatch_id(dispatch_id),
     .dispatch_pending(dispatch_pending),
@@ -415,6 +419,7 @@ module memtable_engine
   ) u_response_port (
     .clock(west_clock),
     .reset(west_reset),
+    .check_enable(core_reset_n),
     .port_enable(port_enable),
     .done(done),
     .context_tag(context_tag),
@@ -526,6 +531,7 @@ module memtable_engine
     .relay_clock(relay_clock[0]),
     .reset(bank_reset[0]),
     .relay_reset(bank_relay_reset[0]),
+    .check_enable(core_reset_n),
     .broadcast_in(broadcast_chain[0]),
     .broadcast_out(broadcast_chain[1]),
     .result_out(bank_result[0]),
@@ -545,6 +551,7 @@ module memtable_engine
     .relay_clock(relay_clock[1]),
     .reset(bank_reset[1]),
     .relay_reset(bank_relay_reset[1]),
+    .check_enable(core_reset_n),
     .broadcast_in(broadcast_chain[1]),
     .broadcast_out(broadcast_chain[2]),
     .result_out(bank_result[1]),
@@ -564,6 +571,7 @@ module memtable_engine
     .relay_clock(relay_clock[2]),
     .reset(bank_reset[2]),
     .relay_reset(bank_relay_reset[2]),
+    .check_enable(core_reset_n),
     .broadcast_in(broadcast_chain[2]),
     .broadcast_out(broadcast_chain[3]),
     .result_out(bank_result[2]),
@@ -583,6 +591,7 @@ module memtable_engine
     .relay_clock(relay_clock[3]),
     .reset(bank_reset[3]),
     .relay_reset(bank_relay_reset[3]),
+    .check_enable(core_reset_n),
     .broadcast_in(broadcast_chain[3]),
     .broadcast_out(broadcast_chain[4]),
     .result_out(bank_result[3]),
@@ -626,6 +635,7 @@ module memtable_engine
   flush_unit u_flush_unit (
     .clock(east_clock),
     .reset(east_reset),
+    .check_enable(east_reset_n),
     .port_enable(east_port_enable),
     .flush_in(flush_chain[BANKS]),
     .flush_space(flush_space_chain[BANKS]),
@@ -665,18 +675,11 @@ module memtable_engine
     .data_out(run_done_west)
   );
 
-  // Checks start once a reset has been seen
-  logic checking;
-
+  // Invariants. These and the units' checks run only while a core reset synchronizer's output is high.
+  // It falls as soon as rst_n does, whatever the start state, and rises only after the pipelined reset
+  // has reached every unit.
   always_ff @(posedge west_clock) begin
-    if (west_reset) begin
-      checking <= 1'b1;
-    end
-  end
-
-  // Invariants
-  always_ff @(posedge west_clock) begin
-    if (checking && !west_reset) begin
+    if (core_reset_n && !west_reset) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(pending_any[b] && bank_state[b] == BANK_EMPTY)) else $error("a context waits for empty bank %0d", b);
       end

@@ -9,6 +9,7 @@ module response_port
 ) (
   input  logic clock,
   input  logic reset,
+  input  logic check_enable,
   input  logic port_enable,
 
   input  logic [NUM_CONTEXTS-1:0] done,
@@ -129,14 +130,8 @@ module response_port
     end
   end
 
-  // Checks start once a reset has been seen
-  logic checking;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
+  // Checks run only while check_enable, the core reset synchronizer's output, is high. It falls as soon
+  // as rst_n does, whatever the start state, and rises only after the pipelined reset has reached us.
 
   // Invariants: one grant at a time, and a waiting response stays until it is taken
   logic response_waiting;
@@ -146,7 +141,7 @@ module response_port
   end
 
   always_ff @(posedge clock) begin
-    if (checking && !reset) begin
+    if (check_enable && !reset) begin
       assert ((grant & (grant - NUM_CONTEXTS'(1))) == '0) else $error("response port granted more than one context");
       assert (!(response_waiting && port_enable && !rsp_valid)) else $error("rsp_valid fell before the response was taken");
       assert (!(output_valid && load)) else $error("response overwritten before it was taken");

@@ -10,6 +10,7 @@ module result_merge
 ) (
   input  logic clock,
   input  logic reset,
+  input  logic check_enable,
 
   // dispatch from the intake
   input  logic dispatch_valid,
@@ -170,18 +171,11 @@ module result_merge
 
     assign done[c] = armed[c] && pending[c] == '0;
 
-    // Checks start once a reset has been seen
-  logic checking;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-
-  // Invariants: one result per pending source, none for an idle context, no dispatch over a live one
+    // Invariants: one result per pending source, none for an idle context, no dispatch over a live one.
+    // Checks run only while check_enable, the core reset synchronizer's output, is high. It falls as soon
+    // as rst_n does, whatever the start state, and rises only after the pipelined reset has reached us.
     always_ff @(posedge clock) begin
-      if (checking && !reset) begin
+      if (check_enable && !reset) begin
         assert ((arrived & ~pending[c]) == '0) else $error("context %0d got a result it did not wait for", c);
         assert (!(dispatch_valid && dispatch_id == CONTEXT_ID_BITS'(c) && armed[c])) else $error("context %0d dispatched twice", c);
         assert (!(taken_valid && taken_id == CONTEXT_ID_BITS'(c) && !done[c])) else $error("context %0d answered early", c);
