@@ -402,7 +402,8 @@ before the cycle of that handshake searches the bank, and a get accepted more
 than 16 cycles after it does not. For a get accepted in between, either may
 happen, and both answers are right for the host, because the run can already be
 found in DRAM (see Flush stream). Once every get that was searching the bank has
-answered, the bank becomes empty.
+finished its search there, the bank becomes empty, which can be a few cycles
+before those gets answer.
 
 An accepted get never waits for a put. A put or delete that has to wait for an
 empty bank holds ``cmd_ready`` low, so nothing behind it is accepted until it

@@ -1,0 +1,381 @@
+Testbench
+=========
+
+The testbench ``memtable_engine_tb`` drives the engine as the host command
+processor, the DRAM writer and an APB requester would, and checks every port
+against a transaction-level reference model written from the interface
+specification. It runs in Verilator (``--binary --timing``), once for each run
+listed below, and ends each run with ``BENCH PASS`` or with ``BENCH FAIL`` and
+the reason, the cycle, the phase and the command concerned. A run stops at its
+first failure. ``+keep_going=N`` lets it go on past N failures while debugging.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/memtable_model.sv``
+     - Package ``memtable_model_pkg`` with the class ``memtable_model``: sequence
+       numbers, bank fillings, the allowed outcomes of every command, the check of
+       every flush beat, and the register values that can be predicted.
+   * - ``tb/memtable_engine_tb.sv``
+     - The bench top: clocks, resets, host driver, response and stream sinks,
+       APB requester, scoreboard, watchdogs and the twelve runs.
+   * - ``tests/xcheck_tb.sv``
+     - The four-state check for the simulator (see below).
+
+The model file must be compiled before the bench top. The bench instantiates
+the engine with its default ``NUM_CONTEXTS`` of 6, overrides no parameter,
+reaches into no instance and writes no file. Its own ``CONTEXTS`` must be
+changed with that default.
+
+Stimulus and checking
+---------------------
+
+``clk`` runs at ``+period_ns`` (1.072 ns by default) and ``apb_clk`` at 10 ns,
+with a first edge at 2.713 ns so that the two clocks never line up. Every
+handshake is sampled at the rising edge, and the bench drives its inputs right
+after it. Both resets are held from time 0, and no output is judged until the
+core reset has been low for eight cycles.
+
+The host gives every command a unique 16-bit tag and fills every bit that its
+opcode does not use with random data, so the engine must ignore them. The
+scoreboard records the allowed outcomes of a command when it is accepted and
+checks that exactly one response with that tag arrives, with zero in the
+reserved response bits. For a get the model collects every put and delete
+accepted before it, bounds them by the lower of the snapshot and the last
+sequence given out, and takes the newest. Where the interface leaves the result
+open, the model allows each outcome it permits: a get accepted in the cycle of
+a run's last handshake or up to 16 cycles after it may or may not see that run.
+
+``HEIGHT_SEED`` is predicted as well. The model advances the 16-bit LFSR of the
+height generator (taps 16, 14, 13 and 11) by eight steps for every put or
+delete, as the specification of the units describes it, and the register is
+checked with the counters at every quiet point.
+
+Each flush beat is checked as it is taken: the first-entry bit on the first
+beat only, ``flush_tlast`` on the 511th, the bank field, zero upper bits, and
+an entry that was written to that filling of that bank and has not been sent
+yet, in strictly ascending order of key and then descending sequence. Together
+these make every run exactly the sorted contents of its bank. Runs must leave
+in the order the banks filled.
+
+The following rules are checked in every cycle of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - Reset
+     - ``cmd_ready``, ``rsp_valid`` and ``flush_tvalid`` are low in every cycle
+       where ``rst_n`` is low. ``rsp_valid`` and ``flush_tvalid`` stay low for
+       8 cycles after ``rst_n`` rises, and ``cmd_ready`` is high by the ninth
+       rising edge.
+   * - Held outputs
+     - A response or beat that is not taken stays valid and unchanged.
+   * - Back-pressure
+     - No more than 6 commands are between acceptance and response.
+   * - Waiting put
+     - No command is accepted while a put or delete waits for a bank whose
+       previous run has not been handed over.
+   * - APB
+     - ``apb_pready`` is low while ``apb_rst_n`` is low, ``apb_prdata`` is 0
+       whenever ``apb_pready`` is low, and on completed writes and errors.
+   * - Watchdogs
+     - No response for 20,000 cycles with commands in flight (unless the run
+       holds them back on purpose), a per-run cycle limit, an APB access not
+       completed in 40 ``apb_clk`` cycles, and a limit on every wait.
+
+The DRAM writer holds ``flush_tready`` low on the last beat of every run for
+a random 1 to 40 cycles, as the interface requires of it.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+   * - ``workload``
+     - Sets ``FLUSH_PAUSE``, fills banks 0 to 2 with 1,533 puts (some deletes and
+       repeated keys), checks ``STATUS``, then sends 511 puts and 511 gets in
+       random order, back to back, with ``rsp_ready`` high, while bank 3 fills.
+       Gets are mostly of existing keys at or above the current sequence. Prints
+       ``FIGURE cycles_per_op`` from the first measured acceptance to the last
+       measured response. Then releases the four runs and checks them.
+   * - ``ordering``
+     - 140 rounds of two to four puts and deletes of one key, with gets 1 to 10
+       cycles after them at snapshots below, between and above their
+       sequences, many while the writes are still in flight (at least 100 are
+       required). Then case M1. Two banks fill, so their runs check same-key
+       order.
+   * - ``gap``
+     - Case R1 in each bank, then 48 spaced keys, cases P1, P2 and P3, then
+       bursts of two to eight puts and deletes into one gap or onto one key,
+       ascending, descending or shuffled, within about 50 cycles, each followed
+       by gets. Both runs are checked.
+   * - ``last_nodes``
+     - Case M2 three times. Three banks filled to 509 entries, then a slow put
+       (a key beyond the last, or equal to the largest) followed at once by a
+       fast put (a key that sorts first), with deletes in some rounds. Each run
+       must hold all 511.
+   * - ``rotation``
+     - Five fillings through banks 0, 1, 2, 3, 0 with puts, deletes and gets,
+       many aimed at the bank being streamed and at the run just handed over,
+       under random stream stalls. Every other handover is case M3. Then a
+       sequence load across the 32-bit boundary with every bank empty again.
+   * - ``full``
+     - Case M4. Then the last 24 keys of bank 3 are put again into bank 0,
+       across sequence 2,048, and read in groups of six, so that every context
+       merges a newer entry from bank 0 with an older one from bank 3. With
+       the stream stalled, bank 0 fills, so all four banks are full. Gets are
+       still answered. A put then waits: nothing is accepted behind it for 300
+       cycles, ``STATUS`` shows it waiting with one context in use. The stream
+       is released and all runs and the waiting put complete.
+   * - ``stalls``
+     - ``rsp_ready`` held low takes exactly 6 gets, then 6 puts. Then 1,300
+       commands with random response and stream stalls, reserved opcodes and a
+       ``cmd_valid`` that rises half a cycle late (``cmd_ready`` must not
+       change).
+   * - ``apb``
+     - Reset values, ``paddr[1:0]`` ignored, writes to read-only registers,
+       unlisted addresses, ``CONTROL`` and ``HEIGHT_SEED`` (including a write
+       of 0), back-to-back transfers, the sequence load after reset (held low
+       word 1), refused with an entry or a context in use, and across the 32-bit
+       boundary, contexts in use and the counters.
+   * - ``core_reset``
+     - A core reset in mid-traffic with APB accesses during it (error, read 0),
+       a command and an APB access in the first cycle after it, 48 writes of
+       ``HEIGHT_SEED`` whose start moves by one ``clk`` cycle across the end of
+       a core reset (a write that completes without an error must take effect,
+       one with an error must change nothing), and resets at the first, the
+       256th and the last beat of a run, each followed by a complete run that
+       starts with the first-entry bit.
+   * - ``apb_reset``
+     - Ten APB resets in mid-access while the core takes 400 commands, each
+       followed by an access in the first cycle after it. Registers keep their
+       values. Twelve writes of ``HEIGHT_SEED`` cut at different points land
+       whole or not at all.
+   * - ``resets``
+     - Both resets at their minimum lengths (64 ``clk`` cycles, 4 ``apb_clk``
+       cycles) from a busy engine, alone and together in four overlaps. Then
+       the core reset, the APB reset and both swept over every ``clk`` cycle of
+       an APB write or read, each followed by an access in the first cycle
+       after.
+   * - ``random``
+     - 2,200 commands over 96 keys and random ones, all opcodes, random gaps,
+       late valids and stalls, APB reads and ``FLUSH_PAUSE`` writes, and one
+       core reset.
+
+Protocol model cases
+--------------------
+
+Each counterexample of the protocol models is a directed case in one run.
+A case checks that it was reached, for example that its writes were still in
+flight when its gets were accepted, and the run fails with ``testbench: case
+... not reached`` if it was not. The command port takes a command every other
+cycle at most, so two commands "in cycles 0 and 1" of a model are accepted two
+cycles apart here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - How it is driven
+   * - M1
+     - ``ordering``
+     - A delete of a new key followed by gets at its sequence and unbounded.
+       Then two puts of one key, with no older entry and with a linked older
+       entry, followed by gets at one below, at and above their sequences. All
+       gets must meet the writes in flight.
+   * - M2
+     - ``last_nodes``
+     - The slow put takes node 510 and the fast put node 511. The fast put
+       must be answered first in at least one round (it was in all three).
+   * - M3
+     - ``rotation``
+     - The host holds a get of a key of the leaving run until the last beat is
+       taken, so that it is accepted in the next cycle. The same key is read
+       again 20 cycles later. A get that answers absent must find its key in
+       the sink's store of taken beats.
+   * - M4
+     - ``full``
+     - Bank 0 streams with its last beat held, bank 3 is filled to its last
+       node. Five gets of bank 0 keys are accepted, then a put of the last
+       get's key, which waits for bank 0. The last beat is taken right after,
+       while the gets still search. Twelve gets of the key follow the put.
+   * - P1, P2
+     - ``gap``
+     - Pairs of puts of the key that sorts first in the bank, back to back and
+       five cycles apart, three of each, with gets at every sequence.
+   * - P3
+     - ``gap``
+     - A put and then a delete of a key that the bank holds, each with a get
+       at the older sequence while it is in flight.
+   * - R1
+     - ``gap``
+     - Keys 10 and 30, then 27 and 25 back to back (25 and 27 in the second
+       bank), then one key put twice, at sequences 10 and 11 in the first
+       filling after reset, with gets at every sequence.
+
+Run times
+---------
+
+The figures below are from signoff's bench check (``signoff run
+signoff/memtable_engine.toml --only bench``) on the RTL of commit d5579c4. Seconds are
+Verilator's wall time of each run. Signoff measured 3.19 s of simulation for
+all twelve runs together, and ``bench_cycles_per_op`` is 15.99.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Cycles
+     - Seconds
+   * - workload
+     - ``+test=workload +seed=1``
+     - 52,536
+     - 0.39
+   * - ordering
+     - ``+test=ordering +seed=2``
+     - 39,756
+     - 0.18
+   * - gap
+     - ``+test=gap +seed=3``
+     - 61,768
+     - 0.27
+   * - last_nodes
+     - ``+test=last_nodes +seed=4``
+     - 34,318
+     - 0.16
+   * - rotation
+     - ``+test=rotation +seed=5``
+     - 67,527
+     - 0.53
+   * - full
+     - ``+test=full +seed=6``
+     - 56,025
+     - 0.40
+   * - stalls
+     - ``+test=stalls +seed=7``
+     - 25,792
+     - 0.11
+   * - apb
+     - ``+test=apb +seed=8``
+     - 7,648
+     - 0.05
+   * - core_reset
+     - ``+test=core_reset +seed=9``
+     - 58,357
+     - 0.52
+   * - apb_reset
+     - ``+test=apb_reset +seed=10``
+     - 8,562
+     - 0.07
+   * - resets
+     - ``+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11``
+     - 49,019
+     - 0.35
+   * - random
+     - ``+test=random +seed=12``
+     - 34,934
+     - 0.17
+
+The resets run starts every variable at a random value (the Verilator
+plusargs), and passes from that start.
+
+Coverage and mutants
+--------------------
+
+Signoff's coverage check (``--only coverage``, RTL of commit d5579c4)
+reaches 100% of lines (1,015 of 1,015) and 99.75% of branches (404 of 405).
+The branch not taken is the false arm of ``if (!page_full[write_page])`` in
+``flush_unit``. The writer would have to turn to a page that the reader still
+holds, and it cannot: ``flush_space`` holds the banks' reads 24 entries before
+the write page is full, and the last page of a 511-entry run holds 63 entries.
+
+Signoff's mutants check (``--only mutants``, same RTL) catches 27 of 30 mutants
+drawn over all modules (one more proved equivalent and replaced) and 16 of 20
+in control logic, against bars of 26 and 14. The survivors change no port
+behaviour that the interface fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run fails
+   * - 11
+     - ``unlinked[8]`` of the bank manager read inverted
+     - The count then reads zero only every other cycle, so a bank freezes at
+       most one cycle late. Only timing moves.
+   * - 13
+     - bit 1 of ``done & after_last`` stuck at 0 in the response port
+     - It changes which done context is answered first. Responses may leave
+       in any order.
+   * - 21
+     - the reset of the ``run_done`` relay of bank 0 lost
+     - The relay copies a flush unit that is itself in reset, and the bank
+       manager that reads it is in reset at the same time.
+   * - 94
+     - reset value of a valid bit that bank 3 sends to bank 2's relay inverted
+     - The spurious valid is sent while the reset holds its readers, and at
+       most one step of it outlives the reset. It can only reach a context
+       that waits for bank 3, which no context does after a reset.
+   * - 102
+     - ``owed`` of context 3 of bank 0 set by a reset or clear
+     - The bank sends the owed result in the first free cycle after the clear,
+       before any context can be dispatched to the bank again, and the merge
+       drops it.
+   * - 105, 106
+     - ``bound_node`` and ``current_pointers`` of one context of bank 3 not
+       updated after a step
+     - The search skips less and restarts from the head pointers at the
+       lower level, and a put's recheck mends its recorded successors, so
+       results are right and only take longer.
+
+Four-state check
+----------------
+
+``tests/xcheck_tb.sv`` starts the engine from unknown state in the four-state
+simulator, holds both resets for their minimum lengths, then sends a put, a
+get and an APB read. It fails if ``cmd_ready``, ``rsp_valid``,
+``flush_tvalid``, ``flush_tlast``, ``apb_pready`` or ``apb_pslverr`` is
+unknown at any clock edge from the last reset cycle on, or if the two
+responses and the APB completion do not arrive. It passed on the RTL, and
+failed as intended on a copy whose response valid register had lost its reset.
+
+Not checked
+-----------
+
+- Scan: ``scan_en`` is held at 0 and ``scan_out`` is not observed. The scan
+  shift simulation is a separate script.
+- ``HEIGHT_SEED`` is checked at quiet points only. Heights themselves and the
+  p = 1/4 distribution are not visible at the ports.
+- Response order, and the timing of the engine beyond the bounds above: when
+  a bank freezes, how long a search takes and which done context answers
+  first. The workload run reports cycles per operation but does not judge
+  it. Four of the surviving mutants change only these.
+- The moment a draining bank is emptied. The interface says a bank becomes
+  empty once every get that was searching it "has answered". The RTL empties
+  it once each of those gets has its result from that bank, which can be a
+  few cycles before the get's response leaves, and case M4 saw the waiting
+  put answered 5 cycles before the last get. The bench checks the answers,
+  which are right either way, and not this order.
+- ``STATUS`` is checked only in quiet states. The active-bank field is not
+  checked while no bank is active, nor the state of a bank whose run may have
+  started (frozen or flushing both pass).
+- The bank-empty condition for a sequence load is checked at quiet points only,
+  where a released bank has drained.
+- Counters are checked exactly when quiet and between bounds during traffic,
+  never near their 2^32 wrap. The 48-bit sequence counter is not run to its
+  wrap.
+- The exact cycle of the core's exit from reset is not observed, only the
+  bound of 8 cycles.
