@@ -367,6 +367,14 @@ flip-flop with an enable. The cell counts of each unit are in the run records.
 Assertions
 ----------
 
+Every assertion of the bank, and of the units outside it, checks only while its
+input ``check_enable`` is high and the unit is out of reset. The top drives
+``check_enable`` from the output of the core reset synchronizer, which falls as
+soon as ``rst_n`` falls, from any start state, and rises only after the pipelined
+reset has reached every unit. So a check never judges state that has not been
+through a reset. Only assertions read the port, and synthesis leaves nothing of
+it.
+
 .. list-table::
    :header-rows: 1
 
