@@ -3,3 +3,7 @@
 # Registers are never copied and repairs rebuild logic only from a cone's own leaves, so that the equivalence
 # check pairs every register and finds the logic again.
 set_opt_config -copy_registers off -keep_cones 1
+
+# The tree builder's own options: a bound on the skew of each tree below a clock gate, and the clock slew aimed at
+# on register pins at SS (ps), which keeps the typical slew under its limit of 60 ps.
+set ::tool_options(clock_tree_synthesis) {-max_skew 30 -max_slew 85}

@@ -19,3 +19,6 @@ FATAL_MESSAGES := tools/fatal_messages
 
 # Commands of the layout tool's own, sourced by every layout stage
 LAYOUT_HOOKS := tools/hooks.tcl
+
+# Four-state simulation of the reset check, with the kit's sequential cell models (clock gate, reset synchronizer)
+FOUR_STATE_SIM = poppy sim -nospecify -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
