@@ -17,7 +17,8 @@ STAGE = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_FATAL=$(FATAL_MESSAGES)
 SETTINGS := flow/settings.tcl constraints/func.sdc constraints/flow.sdc
 LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all tools synth floorplan power scan place netlist check-floorplan early equivalence image ci model
+.PHONY: all tools synth floorplan power scan place cts route final gds views clock-report check-area signoff \
+    power-sources netlist check-floorplan early equivalence image image-routed ci model xcheck
 
 all: place
 
@@ -59,6 +60,78 @@ place: scan
 	    "$(BUILD)/reports/3_place.summary" $(LAYOUT) flow/report_place.tcl
 	@cat $(BUILD)/reports/3_place.summary
 
+# Clock tree
+cts: place
+	@$(STAGE) 4_1_cts "$(BUILD)/3_4_place.odb flow/cts.tcl $(LAYOUT_INPUTS)" \
+	    "$(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts.def" $(LAYOUT) flow/cts.tcl
+	@$(STAGE) 4_2_repair "$(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)" \
+	    "$(BUILD)/4_2_repair.odb $(BUILD)/4_2_repair.def" $(LAYOUT) flow/cts_repair.tcl
+
+# Global and detailed route
+route: cts
+	@$(STAGE) 5_1_global_route "$(BUILD)/4_2_repair.odb flow/global_route.tcl $(LAYOUT_INPUTS)" \
+	    "$(BUILD)/5_1_global_route.odb $(BUILD)/5_1_global_route.def $(BUILD)/5_1_route.guide" \
+	    $(LAYOUT) flow/global_route.tcl
+	@$(STAGE) 5_2_detail_route "$(BUILD)/5_1_global_route.odb $(BUILD)/5_1_route.guide flow/detail_route.tcl \
+	    $(LAYOUT_INPUTS)" "$(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.def" $(LAYOUT) flow/detail_route.tcl
+
+# Fillers, the final database and its routed report
+final: route
+	@$(STAGE) 6_final "$(BUILD)/5_2_detail_route.odb flow/final.tcl $(LAYOUT_INPUTS)" \
+	    "$(BUILD)/6_final.odb $(BUILD)/6_final.def" $(LAYOUT) flow/final.tcl
+	@$(STAGE) 6_report "$(BUILD)/6_final.odb flow/report_final.tcl $(LAYOUT_INPUTS)" \
+	    "$(BUILD)/reports/6_final.summary $(BUILD)/6_final.ss.spef $(BUILD)/6_final.ff.spef" \
+	    $(LAYOUT) flow/report_final.tcl
+	@cat $(BUILD)/reports/6_final.summary
+
+# GDS of the final layout, merged with the cells' layouts by KLayout
+GDS_CELLS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+    $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+    $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: final
+	@$(STAGE) 6_gds "$(BUILD)/6_final.def flow/gds.py flow/settings.tcl" "$(BUILD)/6_final.gds" \
+	    $(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    $(BUILD)/6_final.gds --lef $$(tclsh flow/lefs.tcl) --cells $(GDS_CELLS) --empty 'fakeram.*'
+
+# Hand-off views: GDS, abstract, timing models and parasitics at SS, TT and FF, netlist, constraints and the clock
+# report
+VIEWS := $(BUILD)/views
+views: gds
+	@mkdir -p $(VIEWS)
+	-FLOW_BUILD=$(BUILD) scripts/clock_report
+	@grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/timing_model.sdc
+	@for corner in ss tt ff; do \
+	    VIEW_CORNER=$$corner $(STAGE) 7_views_$$corner "$(BUILD)/6_final.odb $(VIEWS)/timing_model.sdc flow/views.tcl \
+	        $(LAYOUT_INPUTS)" "$(VIEWS)/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.spef" \
+	        $(LAYOUT) flow/views.tcl || exit 1; \
+	done
+	@cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	@cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
+	@cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+	@cp $(BUILD)/reports/clock_report.txt $(VIEWS)/$(DESIGN)_clock_report.txt
+	@ls $(VIEWS)
+
+# Checks of the routed design: the clock report at SS and FF, and utilization, hold buffers and threshold voltages
+clock-report: final
+	FLOW_BUILD=$(BUILD) scripts/clock_report
+
+check-area: final
+	FLOW_BUILD=$(BUILD) scripts/check_area
+
+# The whole sign-off and the project's own checks, after every stage is built again where its inputs changed. Each
+# check runs whatever the others find.
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff -j 4 || status=1; \
+	FLOW_BUILD=$(BUILD) scripts/check_floorplan || status=1; \
+	FLOW_BUILD=$(BUILD) scripts/check_area || status=1; \
+	FLOW_BUILD=$(BUILD) scripts/clock_report || status=1; \
+	exit $$status
+
+# Power sources of the sign-off configuration, from the routed grid
+power-sources: final
+	scripts/power_sources $(BUILD)/6_final.def $(SIGNOFF)
+
 # Checks of the placed design
 check-floorplan: place
 	scripts/check_floorplan
@@ -80,6 +153,11 @@ image: place
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 	@echo "wrote $(BUILD)/$(DESIGN)_placed.png"
 
+image-routed: final
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/$(DESIGN)_routed.png IMAGE_ROUTES=1 \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
+	@echo "wrote $(BUILD)/$(DESIGN)_routed.png"
+
 # What CI runs
 tools:
 	@for tool in $(FLOW_TOOLS) openroad signoff; do \
@@ -87,7 +165,8 @@ tools:
 	done
 
 ci: tools
-	signoff run $(SIGNOFF) --only lock,design,bench -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) xcheck
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -96,3 +175,12 @@ ci: tools
 # Protocol models, outside CI
 model:
 	model/run
+
+# Four-state reset check: no control output is unknown after reset
+xcheck:
+	@mkdir -p build/xcheck
+	@printf '%s\n' models/fakeram_256x128.sv models/fakeram7_64x256.sv $(RTL) tests/xcheck_tb.sv > build/xcheck/files.f
+	@$(FOUR_STATE_SIM) -f build/xcheck/files.f --top xcheck_tb > build/xcheck/xcheck.log 2>&1; \
+	    status=$$?; grep -h "XCHECK" build/xcheck/xcheck.log; \
+	    [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/xcheck/xcheck.log
+

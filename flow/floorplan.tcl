@@ -59,7 +59,9 @@ initialize_floorplan -site $site \
 source $tracks
 
 # Bank columns. Each bank is a key column with its pins turned east, its channel, and a record column with its
-# pins facing west; the record column of one bank stands back to back with the key column of the next. The
+# pins facing west; the record column of one bank stands back to back with the key column of the next. The macro
+# width is off the site grid, so columns that merely snap to it would stand 20 nm apart, under the spacing of
+# their M1 to M4 obstructions; they keep macro_gap between them. The
 # north macros are flipped, so every SRAM clock pin lies at the mid strip.
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 set channel [expr {($core_width - $west_strip - $east_logic - $page_width - 8 * $bank_width) / 4}]
@@ -83,7 +85,7 @@ foreach bank $bank_instances {
     place_macro -macro_name [bank_sram $bank key_north] -location [list $key_x $north_y] -orientation R180 -exact
     place_macro -macro_name [bank_sram $bank record_south] -location [list $record_x $south_y] -orientation R0 -exact
     place_macro -macro_name [bank_sram $bank record_north] -location [list $record_x $north_y] -orientation MX -exact
-    set x [snap_up [expr {$record_x + $bank_width}] $site_width]
+    set x [snap_up [expr {$record_x + $bank_width + $macro_gap}] $site_width]
 }
 
 # Page buffers, stacked in the south-east corner with their pins facing the flush logic to the west

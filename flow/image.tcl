@@ -1,9 +1,11 @@
-# Picture of a stage's layout, from its DEF: cells and macros, without the power grid
+# Picture of a stage's layout, from its DEF: cells and macros, and the signal routes if IMAGE_ROUTES is set, without
+# the power grid
 source [file join [file dirname [info script]] settings.tcl]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
+set routes [expr {[info exists ::env(IMAGE_ROUTES)] ? "true" : "false"}]
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Layers/* false} $::env(IMAGE_FILE)
+    -display_option [list Layers/* $routes] $::env(IMAGE_FILE)

@@ -25,8 +25,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Above M6 the kit's default via arrays break the cut spacing rules, so the cuts get a wider pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9
+# Above M6 the kit's default via arrays break the cut spacing rules, so the cuts get a wider pitch. The stack from
+# M6 to M9 leaves an M7 pad as wide as its cut array, and M7 may be at most 0.64 um wide across, so the array keeps
+# to stack_columns columns.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9 -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAM grids: the core's M5 straps run over the macros and drop onto their M4 supply stripes

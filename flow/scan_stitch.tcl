@@ -198,7 +198,7 @@ dict for {chain units} $chains {
     if {$old ne "NULL"} {
         remove_dead_net $old
     }
-    puts "Scan chain $chain: $length flops on [dict get $clock_of [lindex $units 0]]"
+    puts "Scan chain $chain: $length flops on [dict get $clock_of [lindex $units 0 0]]"
 }
 close $record
 puts "Scan stitch: [dict size $follower] synchronizers kept with their second stage"

@@ -10,13 +10,20 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+
+# Liberty by corner. The SRAMs have a typical view only, which every corner takes.
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {RVT LVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+            lappend libs {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+        }
     }
+    lappend libs $::platform/lib/NLDM/fakeram_256x128.lib $::platform/lib/NLDM/fakeram7_64x256.lib
 }
-lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib
+set slow_libs [corner_libs SS]
+set typical_libs [corner_libs TT]
+set fast_libs [corner_libs FF]
 set rc_settings $platform/setRC.tcl
 set tracks $platform/openRoad/make_tracks.tcl
 
@@ -39,6 +46,7 @@ set east_logic 36.0
 set min_mid_strip 7.0
 set min_tap_row 14.0
 set macro_halo 2.0
+set macro_gap 0.1
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -65,6 +73,7 @@ set strap_m8 {width 1.4 spacing 4.0 pitch 10.8 offset 2.85}
 set strap_m9 {width 1.6 spacing 23.4 pitch 50.0 offset 12.5}
 set cut_pitch_m6_m9 {0.34 0.114}
 set cut_pitch_m8_m9 0.114
+set stack_columns 2
 
 # Scan
 set scan_twin {DFFHQN SDFH}
@@ -76,3 +85,45 @@ set scan_band 5.0
 # Placement
 set place_density 0.62
 set signal_layers {M2 M7}
+
+# Clock tree. Each clock gate stands at the tap of its region: the west strip, its bank's channel or the east
+# strip. The trunk runs on M6 and M7 at the wire width of 0.16 um, the least that the layers' width tables allow
+# above the minimum.
+set clock_gate_taps {
+    u_clock_gate_west west
+    u_clock_gate_relay_0 u_bank_0
+    u_clock_gate_bank_0 u_bank_0
+    u_clock_gate_relay_1 u_bank_1
+    u_clock_gate_bank_1 u_bank_1
+    u_clock_gate_relay_2 u_bank_2
+    u_clock_gate_bank_2 u_bank_2
+    u_clock_gate_relay_3 u_bank_3
+    u_clock_gate_bank_3 u_bank_3
+    u_clock_gate_east east
+}
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set trunk_cell BUFx24_ASAP7_75t_SL
+set branch_cell BUFx16f_ASAP7_75t_SL
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trunk_layers M6-M7
+set trunk_width 0.16
+set trunk_spacing 0.064
+set trunk_inset 4.0
+set balance_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set balance_tolerance 6.0
+set sram_lead 20.0
+set sram_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sram_max_slew 70.0
+
+# Repair behind the tree and on routes, in ps
+set setup_margin 15
+set hold_margin 20
+set hold_buffer_percent 8
+
+# Global route: share of each layer's capacity held back. The buses between the banks cross the mid strip on the
+# horizontal layers, so M4 and M6 keep less back.
+set route_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
+
+# Fillers
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}

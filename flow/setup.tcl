@@ -6,8 +6,23 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib $slow_libs {
-    read_liberty $lib
+
+# Corners: SS alone, unless the stage lists others in flow_corners before it sources this file
+if {![info exists flow_corners]} {
+    set flow_corners {ss}
+}
+set corner_files {ss slow_libs tt typical_libs ff fast_libs}
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+        foreach lib [set [dict get $corner_files $corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [set [dict get $corner_files $flow_corners]] {
+        read_liberty $lib
+    }
 }
 
 # Open the design: the synthesized netlist for the floorplan, the previous stage's database after it
@@ -25,6 +40,14 @@ proc open_design {stage {sdc constraints/flow.sdc}} {
     if {[info exists ::env(FLOW_HOOKS)]} {
         source $::env(FLOW_HOOKS)
     }
+}
+
+# Options of the layout tool's own for one of the commands above, as the hooks give them
+proc tool_options {command} {
+    if {[info exists ::tool_options($command)]} {
+        return $::tool_options($command)
+    }
+    return {}
 }
 
 # Save a stage as a database and as DEF

@@ -98,3 +98,272 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+
+# Power sources, written by scripts/power_sources from the routed DEF: run it again when the grid or the die
+# changes. Each rail's bumps stand on a 50 um grid and land on its M9 straps as 16 um pads.
+[power]
+sources.VDD = [
+    ["M9", 39.660, 17.000],
+    ["M9", 39.660, 21.000],
+    ["M9", 39.660, 25.000],
+    ["M9", 39.660, 29.000],
+    ["M9", 39.660, 33.000],
+    ["M9", 39.660, 67.000],
+    ["M9", 39.660, 71.000],
+    ["M9", 39.660, 75.000],
+    ["M9", 39.660, 79.000],
+    ["M9", 39.660, 83.000],
+    ["M9", 39.660, 117.000],
+    ["M9", 39.660, 121.000],
+    ["M9", 39.660, 125.000],
+    ["M9", 39.660, 129.000],
+    ["M9", 39.660, 133.000],
+    ["M9", 39.660, 167.000],
+    ["M9", 39.660, 171.000],
+    ["M9", 39.660, 175.000],
+    ["M9", 39.660, 179.000],
+    ["M9", 39.660, 183.000],
+    ["M9", 89.660, 17.000],
+    ["M9", 89.660, 21.000],
+    ["M9", 89.660, 25.000],
+    ["M9", 89.660, 29.000],
+    ["M9", 89.660, 33.000],
+    ["M9", 89.660, 67.000],
+    ["M9", 89.660, 71.000],
+    ["M9", 89.660, 75.000],
+    ["M9", 89.660, 79.000],
+    ["M9", 89.660, 83.000],
+    ["M9", 89.660, 117.000],
+    ["M9", 89.660, 121.000],
+    ["M9", 89.660, 125.000],
+    ["M9", 89.660, 129.000],
+    ["M9", 89.660, 133.000],
+    ["M9", 89.660, 167.000],
+    ["M9", 89.660, 171.000],
+    ["M9", 89.660, 175.000],
+    ["M9", 89.660, 179.000],
+    ["M9", 89.660, 183.000],
+    ["M9", 139.660, 17.000],
+    ["M9", 139.660, 21.000],
+    ["M9", 139.660, 25.000],
+    ["M9", 139.660, 29.000],
+    ["M9", 139.660, 33.000],
+    ["M9", 139.660, 67.000],
+    ["M9", 139.660, 71.000],
+    ["M9", 139.660, 75.000],
+    ["M9", 139.660, 79.000],
+    ["M9", 139.660, 83.000],
+    ["M9", 139.660, 117.000],
+    ["M9", 139.660, 121.000],
+    ["M9", 139.660, 125.000],
+    ["M9", 139.660, 129.000],
+    ["M9", 139.660, 133.000],
+    ["M9", 139.660, 167.000],
+    ["M9", 139.660, 171.000],
+    ["M9", 139.660, 175.000],
+    ["M9", 139.660, 179.000],
+    ["M9", 139.660, 183.000],
+    ["M9", 189.660, 17.000],
+    ["M9", 189.660, 21.000],
+    ["M9", 189.660, 25.000],
+    ["M9", 189.660, 29.000],
+    ["M9", 189.660, 33.000],
+    ["M9", 189.660, 67.000],
+    ["M9", 189.660, 71.000],
+    ["M9", 189.660, 75.000],
+    ["M9", 189.660, 79.000],
+    ["M9", 189.660, 83.000],
+    ["M9", 189.660, 117.000],
+    ["M9", 189.660, 121.000],
+    ["M9", 189.660, 125.000],
+    ["M9", 189.660, 129.000],
+    ["M9", 189.660, 133.000],
+    ["M9", 189.660, 167.000],
+    ["M9", 189.660, 171.000],
+    ["M9", 189.660, 175.000],
+    ["M9", 189.660, 179.000],
+    ["M9", 189.660, 183.000],
+    ["M9", 239.660, 17.000],
+    ["M9", 239.660, 21.000],
+    ["M9", 239.660, 25.000],
+    ["M9", 239.660, 29.000],
+    ["M9", 239.660, 33.000],
+    ["M9", 239.660, 67.000],
+    ["M9", 239.660, 71.000],
+    ["M9", 239.660, 75.000],
+    ["M9", 239.660, 79.000],
+    ["M9", 239.660, 83.000],
+    ["M9", 239.660, 117.000],
+    ["M9", 239.660, 121.000],
+    ["M9", 239.660, 125.000],
+    ["M9", 239.660, 129.000],
+    ["M9", 239.660, 133.000],
+    ["M9", 239.660, 167.000],
+    ["M9", 239.660, 171.000],
+    ["M9", 239.660, 175.000],
+    ["M9", 239.660, 179.000],
+    ["M9", 239.660, 183.000],
+    ["M9", 289.660, 17.000],
+    ["M9", 289.660, 21.000],
+    ["M9", 289.660, 25.000],
+    ["M9", 289.660, 29.000],
+    ["M9", 289.660, 33.000],
+    ["M9", 289.660, 67.000],
+    ["M9", 289.660, 71.000],
+    ["M9", 289.660, 75.000],
+    ["M9", 289.660, 79.000],
+    ["M9", 289.660, 83.000],
+    ["M9", 289.660, 117.000],
+    ["M9", 289.660, 121.000],
+    ["M9", 289.660, 125.000],
+    ["M9", 289.660, 129.000],
+    ["M9", 289.660, 133.000],
+    ["M9", 289.660, 167.000],
+    ["M9", 289.660, 171.000],
+    ["M9", 289.660, 175.000],
+    ["M9", 289.660, 179.000],
+    ["M9", 289.660, 183.000],
+    ["M9", 339.660, 17.000],
+    ["M9", 339.660, 21.000],
+    ["M9", 339.660, 25.000],
+    ["M9", 339.660, 29.000],
+    ["M9", 339.660, 33.000],
+    ["M9", 339.660, 67.000],
+    ["M9", 339.660, 71.000],
+    ["M9", 339.660, 75.000],
+    ["M9", 339.660, 79.000],
+    ["M9", 339.660, 83.000],
+    ["M9", 339.660, 117.000],
+    ["M9", 339.660, 121.000],
+    ["M9", 339.660, 125.000],
+    ["M9", 339.660, 129.000],
+    ["M9", 339.660, 133.000],
+    ["M9", 339.660, 167.000],
+    ["M9", 339.660, 171.000],
+    ["M9", 339.660, 175.000],
+    ["M9", 339.660, 179.000],
+    ["M9", 339.660, 183.000]
+]
+sources.VSS = [
+    ["M9", 14.660, 42.000],
+    ["M9", 14.660, 46.000],
+    ["M9", 14.660, 50.000],
+    ["M9", 14.660, 54.000],
+    ["M9", 14.660, 58.000],
+    ["M9", 14.660, 92.000],
+    ["M9", 14.660, 96.000],
+    ["M9", 14.660, 100.000],
+    ["M9", 14.660, 104.000],
+    ["M9", 14.660, 108.000],
+    ["M9", 14.660, 142.000],
+    ["M9", 14.660, 146.000],
+    ["M9", 14.660, 150.000],
+    ["M9", 14.660, 154.000],
+    ["M9", 14.660, 158.000],
+    ["M9", 64.660, 42.000],
+    ["M9", 64.660, 46.000],
+    ["M9", 64.660, 50.000],
+    ["M9", 64.660, 54.000],
+    ["M9", 64.660, 58.000],
+    ["M9", 64.660, 92.000],
+    ["M9", 64.660, 96.000],
+    ["M9", 64.660, 100.000],
+    ["M9", 64.660, 104.000],
+    ["M9", 64.660, 108.000],
+    ["M9", 64.660, 142.000],
+    ["M9", 64.660, 146.000],
+    ["M9", 64.660, 150.000],
+    ["M9", 64.660, 154.000],
+    ["M9", 64.660, 158.000],
+    ["M9", 114.660, 42.000],
+    ["M9", 114.660, 46.000],
+    ["M9", 114.660, 50.000],
+    ["M9", 114.660, 54.000],
+    ["M9", 114.660, 58.000],
+    ["M9", 114.660, 92.000],
+    ["M9", 114.660, 96.000],
+    ["M9", 114.660, 100.000],
+    ["M9", 114.660, 104.000],
+    ["M9", 114.660, 108.000],
+    ["M9", 114.660, 142.000],
+    ["M9", 114.660, 146.000],
+    ["M9", 114.660, 150.000],
+    ["M9", 114.660, 154.000],
+    ["M9", 114.660, 158.000],
+    ["M9", 164.660, 42.000],
+    ["M9", 164.660, 46.000],
+    ["M9", 164.660, 50.000],
+    ["M9", 164.660, 54.000],
+    ["M9", 164.660, 58.000],
+    ["M9", 164.660, 92.000],
+    ["M9", 164.660, 96.000],
+    ["M9", 164.660, 100.000],
+    ["M9", 164.660, 104.000],
+    ["M9", 164.660, 108.000],
+    ["M9", 164.660, 142.000],
+    ["M9", 164.660, 146.000],
+    ["M9", 164.660, 150.000],
+    ["M9", 164.660, 154.000],
+    ["M9", 164.660, 158.000],
+    ["M9", 214.660, 42.000],
+    ["M9", 214.660, 46.000],
+    ["M9", 214.660, 50.000],
+    ["M9", 214.660, 54.000],
+    ["M9", 214.660, 58.000],
+    ["M9", 214.660, 92.000],
+    ["M9", 214.660, 96.000],
+    ["M9", 214.660, 100.000],
+    ["M9", 214.660, 104.000],
+    ["M9", 214.660, 108.000],
+    ["M9", 214.660, 142.000],
+    ["M9", 214.660, 146.000],
+    ["M9", 214.660, 150.000],
+    ["M9", 214.660, 154.000],
+    ["M9", 214.660, 158.000],
+    ["M9", 264.660, 42.000],
+    ["M9", 264.660, 46.000],
+    ["M9", 264.660, 50.000],
+    ["M9", 264.660, 54.000],
+    ["M9", 264.660, 58.000],
+    ["M9", 264.660, 92.000],
+    ["M9", 264.660, 96.000],
+    ["M9", 264.660, 100.000],
+    ["M9", 264.660, 104.000],
+    ["M9", 264.660, 108.000],
+    ["M9", 264.660, 142.000],
+    ["M9", 264.660, 146.000],
+    ["M9", 264.660, 150.000],
+    ["M9", 264.660, 154.000],
+    ["M9", 264.660, 158.000],
+    ["M9", 314.660, 42.000],
+    ["M9", 314.660, 46.000],
+    ["M9", 314.660, 50.000],
+    ["M9", 314.660, 54.000],
+    ["M9", 314.660, 58.000],
+    ["M9", 314.660, 92.000],
+    ["M9", 314.660, 96.000],
+    ["M9", 314.660, 100.000],
+    ["M9", 314.660, 104.000],
+    ["M9", 314.660, 108.000],
+    ["M9", 314.660, 142.000],
+    ["M9", 314.660, 146.000],
+    ["M9", 314.660, 150.000],
+    ["M9", 314.660, 154.000],
+    ["M9", 314.660, 158.000],
+    ["M9", 364.660, 42.000],
+    ["M9", 364.660, 46.000],
+    ["M9", 364.660, 50.000],
+    ["M9", 364.660, 54.000],
+    ["M9", 364.660, 58.000],
+    ["M9", 364.660, 92.000],
+    ["M9", 364.660, 96.000],
+    ["M9", 364.660, 100.000],
+    ["M9", 364.660, 104.000],
+    ["M9", 364.660, 108.000],
+    ["M9", 364.660, 142.000],
+    ["M9", 364.660, 146.000],
+    ["M9", 364.660, 150.000],
+    ["M9", 364.660, 154.000],
+    ["M9", 364.660, 158.000]
+]
+# End of the power sources
