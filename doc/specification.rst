@@ -294,45 +294,174 @@ The flow's own constraints leave ``scan_en`` free, so that hold repair sees the
 functional and the shift paths in one session. Only the sign-off mode files
 hold it by case analysis, at 0 in ``func`` and 1 in ``shift``.
 
+After the power grid, every flop but the reset synchronizer cells becomes
+``SDFHx1`` with SE on ``scan_en``. After the first global placement the chains
+are stitched by location. The core clock's flops are split by x into nine chains
+of equal length, each ordered north through its west half and south through its
+east half in bands of 5 um, and the APB clock's flops form chain 9. The two
+stages of each synchronizer stay next to each other in their chain, so no chain
+ends on a first stage. The order is written next to the netlist.
+
+Sizing
+------
+
+``NUM_CONTEXTS`` is 6, the accepted value nearest the estimate of 50,000 cells.
+The first synthesis at 8 contexts gave 92,612 cells, and at 6 it gives 77,459
+with 19,469 registers, still about 55% over the estimate and under the ceiling
+of 100,000. Each context adds about 390 registers to every bank, and most of the
+logic is the load select of registers written once per command, because the
+kit has no flip-flop with an enable. The counts by unit are in the run record
+on sizing. The workload measures 15.99 cycles per operation at 6 contexts,
+inside the goal of 24.
+
 Floorplan
 ---------
 
 The die is twice as wide as it is tall, at 53% utilization of the core by cells
-and macros. The macros take 25,584 um² (16 of 16.72 by 84 um and 2 of 33.25 by
-46.8 um).
+and macros. The floorplan script sums the LEF areas of the synthesized cells and
+of the macros, divides by 0.53 and makes the core twice as wide as it is tall,
+so every figure below follows the netlist. These are the figures of the RTL with
+six contexts (``make floorplan`` on commit d5579c4).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - synthesized cells, before the scan swap
+     - 11,243 um²
+   * - macros (16 of 16.72 by 84 um, 2 of 33.25 by 46.8 um)
+     - 25,584 um²
+   * - core area at 53%
+     - (11,243 + 25,584) / 0.53 = 69,485 um²
+   * - core, on the row and track grid
+     - 373.68 by 186.84 um (52.75%)
+   * - die, 2.16 um margin on each side
+     - 378.0 by 191.16 um
+   * - mid strip between the macro rows
+     - 18.60 um
+   * - west strip, each bank channel, east strip
+     - 35.00 um, 33.91 um, 69.27 um
+
+The core height moves in steps of 2.16 um, the least common step of the rows
+(0.27 um) and of the M4 tracks (0.048 um), with 1.08 um more so that a flipped
+macro's M4 pins land on tracks. Each north macro's top therefore stands 0.24 um
+under the core's top edge, less than one row. The synthesized cells take more
+area than the plan assumed (7,000 to 9,500 um²), so the core is larger than the
+plan's 350 by 175 to 365 by 182 um, and the mid strip is wider than its 7 to
+14 um. The bank channels share what the strips and the eight columns leave:
+(373.68 - 35 - 36 - 33.25 - 8 x 16.72) / 4, rounded down to the site grid.
 
 - Eight macro columns, two macros high (168 um), stand flush with the north and
   south core edges. The rows between the two macros of each column form a
   west-east mid strip.
-- Each bank is two columns. The key column is mirrored so that its pins face
-  east and the record column faces west, so both face the bank channel between
-  them. The bank's registers, compare logic and scheduler sit in that channel,
-  against its four macros. The north macros are flipped so that every SRAM
-  clock pin lies next to the mid strip.
+- Each bank is two columns. The key column is mirrored (MY south, R180 north) so
+  that its pins face east, and the record column (R0 south, MX north) faces west,
+  so both face the bank channel between them. The bank's registers, compare
+  logic and scheduler sit in that channel, against its four macros. The north
+  macros are flipped so that every SRAM clock pin lies next to the mid strip.
+  Nodes 0 to 255 are in the south macros and 256 to 511 in the north.
+- The record column of one bank stands back to back with the key column of the
+  next, 0.1 um apart, because the macro's width of 16.72 um is off the 0.054 um
+  site grid and columns snapped closer broke the spacing of their obstructions.
+  No row piece lies between them, so no keep-out is needed. The script puts a
+  placement blockage over any row piece shorter than 14 um, where a tap would not
+  fit, and finds none in this floorplan.
 - Banks 0 to 3 run west to east. The west strip holds the command intake,
   contexts, merge and response port next to the west edge pins. The east strip
   holds the flush unit and the two page buffers in the south-east corner, pins
-  facing the flush logic, with the stream pins on the east edge north of them.
+  facing west to the flush logic, with the stream pins on the east edge north of
+  them.
 - The buses that cross banks (the broadcast chain, the results going west, the
   flush entries going east) route over the macros on M5 to M7 and are registered
   once in each bank channel.
 - Signals use M1 to M7. M8 and M9 carry power only.
 
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``cmd_*``, ``rsp_*``
+     - west, each bus as one ordered group
+     - M4
+   * - ``flush_*``
+     - east, from 4 um above the page buffers to the top
+     - M4
+   * - ``apb_*`` with ``apb_clk`` and ``apb_rst_n``
+     - south, along the west strip
+     - M5
+   * - ``scan_*``
+     - south, along bank 0's channel
+     - M5
+   * - ``clk``
+     - north, 4 um from the core's west edge
+     - M7
+   * - ``rst_n``
+     - north, 2 um east of ``clk``
+     - M5
+
+Taps stand 25 um apart in every row, inside the 30 um that the kit allows.
+
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry
-power only, with macro grids joining the SRAMs' M4 pins. Power enters through the
-controller's bump array, which has each rail's bumps on a 50 um grid landing on
-the M9 straps as 16 um pads. Those landing points are the power sources of the
-IR-drop analysis. Each SRAM counts 3 mW. The drop limit is 3% per rail, which is
-the block's share, since the chip's own drop adds to it.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width, pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018, 0.54
+   * - M5
+     - vertical straps
+     - 0.12, 5.4 a pair
+   * - M6
+     - horizontal straps
+     - 0.288, 5.4 a pair
+   * - M8
+     - horizontal straps, in the gaps between M6 pairs
+     - 1.4, 10.8 a pair
+   * - M9
+     - vertical straps, VSS and VDD 25 um apart
+     - 1.6, 50 for each rail
+
+The SRAMs' M4 supply stripes meet the M5 straps over them through a macro grid.
+The M8 straps lie in the gaps between the M6 pairs, so that the via stacks from
+M6 to M9 never cross an M8 strap of the other net. The via arrays from M6 upward
+keep a cut pitch that the kit's spacing rules allow (0.34 by 0.114 um), and the
+stack from M6 to M9 keeps to two columns of cuts, so its M7 pad stays within the
+M7 width limit.
+
+Power enters through the controller's bump array, which has each rail's bumps on
+a 50 um grid landing on the M9 straps as 16 um pads. Those landing points, a few
+points across each 16 um pad on its strap, are the power sources of the IR-drop
+analysis, written into the sign-off configuration by ``scripts/power_sources``.
+Each SRAM counts 3 mW. The drop limit is 3% per rail, which is the block's share,
+since the chip's own drop from the bumps adds to it.
 
 Verification
 ------------
 
+The protocol behind the banks was model-checked first, in two Murphi models
+(``make model``): one of the messages and one of a bank's pipeline cycle by
+cycle. The protocol-models document gives what they check, what they leave out
+and the rules they decided, and each counterexample they gave is a directed
+case of the testbench. The models do not estimate throughput. The arithmetic in
+section Throughput stands in for that, and the workload run measures it.
+
 The self-checking testbench drives the ports only and checks every response and
 every flushed run against a transaction-level reference model written from the
-interface document. The protocol behind the banks is model-checked first, in two
-Murphi models (``make model``): one of the messages and one of a bank's pipeline
-cycle by cycle.
+interface document. Its twelve runs, their coverage and the mutants they catch
+are in the testbench document. The bank and the units outside it are described
+in their own documents, which give the pipeline, the put protocol and the
+assertions in the RTL.
+
+The project's own checks cover what the sign-off command does not measure: the
+clock report from the routed database (``make clock-report``), the area,
+hold-buffer and threshold-voltage check (``scripts/check_area``), the floorplan
+and scan check (``scripts/check_floorplan``), the four-state reset check
+(``make xcheck``) and the scan shift simulation through every chain.
