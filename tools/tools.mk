@@ -22,3 +22,6 @@ LAYOUT_HOOKS := tools/hooks.tcl
 
 # Four-state simulation of the reset check, with the kit's sequential cell models (clock gate, reset synchronizer)
 FOUR_STATE_SIM = poppy sim -nospecify -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Four-state simulation of the scan shift through the routed netlist, with the kit's cell models
+SCAN_SHIFT_SIM = poppy sim -nospecify --threads 4 --build-threads 4
