@@ -18,7 +18,7 @@ SETTINGS := flow/settings.tcl constraints/func.sdc constraints/flow.sdc
 LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all tools synth floorplan power scan place cts route final gds views clock-report check-area signoff \
-    power-sources netlist check-floorplan early equivalence image image-routed ci model xcheck
+    power-sources netlist check-floorplan early equivalence image image-routed ci model xcheck scan-shift
 
 all: place
 
@@ -184,3 +184,6 @@ xcheck:
 	    status=$$?; grep -h "XCHECK" build/xcheck/xcheck.log; \
 	    [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/xcheck/xcheck.log
 
+# Scan shift through every chain of the routed netlist, from the views and the chain file that the flow wrote
+scan-shift:
+	@SCAN_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift

@@ -99,6 +99,20 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# The project's own four-state reset check must see a control output that a lost reset leaves unknown
+[[fault]]
+patch = "tests/faults/response_valid_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+# The scan shift bench must see a chain that skips a flop
+[[fault]]
+name = "scan_chain_broken"
+build = "tclsh tests/faults/scan_chain_broken.tcl"
+needs = ["build/flow/views/memtable_engine.v", "build/flow/scan_chains.txt"]
+command = "make scan-shift"
+says = "9 passed, 1 failed"
+
 # Power sources, written by scripts/power_sources from the routed DEF: run it again when the grid or the die
 # changes. Each rail's bumps stand on a 50 um grid and land on its M9 straps as 16 um pads.
 [power]
