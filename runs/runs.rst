@@ -1,8 +1,11 @@
 Runs
 ====
 
-Each row is a run of the flow on the RTL of its time, at SS, before the clock tree: timing on ideal clocks with
-placement parasitics, in the functional mode. Area is the placed cell area without taps and macros.
+Each row is a run of the flow on the RTL of its time, in the functional mode. Placed rows give timing at SS on ideal
+clocks with placement parasitics; routed rows give the flow's extraction (WNS at SS, hold at FF), and sign-off rows
+sign-off's own, with hold the worst of both modes and all corners. Overflow is the global route's final count of
+gcell edges over capacity, DRC the router's violations and, for sign-off rows, the deck's markers beyond a stock
+block. Area is the cell area without taps, fillers and macros.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +42,35 @@ placement parasitics, in the functional mode. Area is the placed cell area witho
      - 0.099
      - not routed
      - 16,001
+   * - `04 <04_clock_tree.rst>`_
+     - clock tree, estimates only
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+   * - `05 <05_first_route.rst>`_
+     - routed
+     - +26.4
+     - 0
+     - +2.3
+     - 2 edges
+     - 0
+     - 14,369
+   * - `06 <06_first_signoff.rst>`_
+     - sign-off, FAIL
+     - +65.4
+     - 0
+     - -269.3
+     - 0
+     - 124
+     - 14,094
+   * - `07 <07_signoff.rst>`_
+     - sign-off, PASS
+     - +53.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 14,127
