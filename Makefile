@@ -120,9 +120,11 @@ check-area: final
 
 # The whole sign-off and the project's own checks, after every stage is built again where its inputs changed. Each
 # check runs whatever the others find.
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff -j 4 || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-shift || status=1; \
 	FLOW_BUILD=$(BUILD) scripts/check_floorplan || status=1; \
 	FLOW_BUILD=$(BUILD) scripts/check_area || status=1; \
 	FLOW_BUILD=$(BUILD) scripts/clock_report || status=1; \
@@ -187,3 +189,9 @@ xcheck:
 # Scan shift through every chain of the routed netlist, from the views and the chain file that the flow wrote
 scan-shift:
 	@SCAN_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift
+
+# Small picture of the routed layout for the README
+doc/layout.png: $(BUILD)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_ROUTES=1 IMAGE_RESOLUTION=0.55 IMAGE_FILE=$@ \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/readme_image.log 2>&1
+
