@@ -317,6 +317,10 @@ inside the goal of 24.
 Floorplan
 ---------
 
+The RTL is frozen at commit d5579c4, and the outline below is the one that the
+53% starting utilization gives for it. A later RTL change needs a reason from a
+report, a review or a failing test.
+
 The die is twice as wide as it is tall, at 53% utilization of the core by cells
 and macros. The floorplan script sums the LEF areas of the synthesized cells and
 of the macros, divides by 0.53 and makes the core twice as wide as it is tall,
