@@ -38,7 +38,8 @@ Views
      - ``make clock-report``
      - insertion delay at every SRAM clock pin and its neighbouring flops
 
-The hand-off views are not built yet. The table gives the targets that make them.
+``make views`` writes all of them into ``build/flow/views`` from the routed
+database. The views of run 07 come from the signed-off layout.
 
 Clocks
 ------
