@@ -74,3 +74,11 @@ block. Area is the cell area without taps, fillers and macros.
      - 0
      - 0
      - 14,127
+   * - `08 <08_signoff_faults.rst>`_
+     - sign-off with faults, PASS
+     - +53.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 14,127
