@@ -317,15 +317,20 @@ inside the goal of 24.
 Floorplan
 ---------
 
-The RTL is frozen at commit d5579c4, and the outline below is the one that the
-53% starting utilization gives for it. A later RTL change needs a reason from a
+The RTL is frozen at commit d5579c4. The die is fixed at 378.00 by 191.16 um
+(72,260 um²), the outline that the 53% starting utilization gave the frozen
+RTL, and the specification holds it as a limit. The floorplan script takes
+the die as a fixed figure rather than deriving it from each synthesis, so a
+new tool version or a reasoned RTL fix cannot move it, and the floorplan
+check fails when the die differs. A later RTL change needs a reason from a
 report, a review or a failing test.
 
-The die is twice as wide as it is tall, at 53% utilization of the core by cells
-and macros. The floorplan script sums the LEF areas of the synthesized cells and
-of the macros, divides by 0.53 and makes the core twice as wide as it is tall,
-so every figure below follows the netlist. These are the figures of the RTL with
-six contexts (``make floorplan`` on commit d5579c4).
+The die is twice as wide as it is tall. It was derived once from the netlist
+of the frozen RTL with six contexts (``make floorplan`` on commit d5579c4):
+the LEF areas of the synthesized cells and of the macros, divided by 0.53,
+with the core twice as wide as it is tall and snapped to the row and track
+grid. The floorplan script now prints the utilization that each synthesis
+gives in this fixed core.
 
 .. list-table:: Outline
    :header-rows: 1

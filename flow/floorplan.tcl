@@ -12,7 +12,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# Area of the synthesized cells and of the macros
+# Area of the synthesized cells and of the macros, for the utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,11 +36,13 @@ set page_height [expr {[[[ord::get_db] findMaster $page_macro] getHeight] / doub
 set grid_step 2.16
 set lift 1.08
 set base_height [expr {ceil(($bank_height + $lift) / $row_height) * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set raw_height [expr {sqrt($core_area / $aspect)}]
-set steps [expr {round(($raw_height - $base_height) / $grid_step)}]
-set core_height [expr {$base_height + $steps * $grid_step}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set steps [expr {round(($core_height - $base_height) / $grid_step)}]
+if {abs($base_height + $steps * $grid_step - $core_height) > 1e-6 || \
+    abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+    error "the core of $core_width x $core_height um is off the row, site and track grid"
+}
 set mid_strip [expr {$lift + $steps * $grid_step - $bank_height}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, mid strip %.2f um" \
     $cell_area $macro_area $core_width $core_height \

@@ -36,10 +36,12 @@ set synth_units {command_intake context_table bank_manager memtable_bank result_
 # Layout repair keeps to the same cells, with the scan flops in place of the plain ones
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DHL* DLL* SDFL* ICG* DFFASRHQN*}
 
-# Floorplan
+# Floorplan. The die is fixed at the outline that 53% utilization gave the RTL at its freeze (specification,
+# Floorplan), so a new synthesis can't move it.
 set site asap7sc7p5t
+set die_width 378.0
+set die_height 191.16
 set utilization 0.53
-set aspect 2.0
 set core_margin 2.16
 set west_strip 35.0
 set east_logic 36.0
