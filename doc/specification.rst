@@ -226,6 +226,12 @@ get an always-enabled gate of the same cell, so gated and free branches are buil
 alike. Below the gates the tree builder works to a skew bound on the gated nets
 listed to it.
 
+The trunk wires are 0.416 um wide, from the width table of M6 and M7, at the
+0.072 um spacing that the table sets for wide wires. The corner port lies about
+280 um of wire from the middle of the die. At the 0.16 um width of the first
+layouts that stretch took 41 ps at SS and gave the middle buffer a 124 ps edge,
+so the trunk alone used 160 ps of the 350 ps insertion budget.
+
 .. list-table:: Clock gates
    :header-rows: 1
 

@@ -320,6 +320,16 @@ dict for {macro buffer} $sram_buffers {
         [llength [dict get $sram_registers $macro]] [get_property [get_pins $macro/clk] slew_max_rise]]
 }
 
+# The trunk is built by hand, and repair after global routing rebuffered it with small cells, since its estimate
+# for the wide wires was far off: no repair may touch it
+set held $trunk
+foreach inst [$block getInsts] {
+    if {[string match clock_balance* [$inst getName]]} {
+        lappend held $inst
+    }
+}
+set_dont_touch [get_nets [lmap inst $held { [output_net $inst] getName }]]
+
 report_cts
 report_clock_latency
 check_placement

@@ -1,16 +1,22 @@
-# Routed timing at SS and FF on extracted parasitics in the functional mode, with the parasitics of each corner,
-# and the area, hold buffers and threshold voltages
+# Routed timing at SS and FF of one mode (REPORT_MODE, func by default) on the flow's own extraction, and in the
+# functional mode also the area, hold buffers and threshold voltages. The functional run extracts and writes the
+# parasitics that the other modes read.
 set flow_corners {ss ff}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-open_design 6_final constraints/func.sdc
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
+open_design 6_final constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-set report $build/reports/6_final
+set report $build/reports/6_final[expr {$mode eq "func" ? "" : "_$mode"}]
 
 # ASAP7 has one set of extraction rules, so both corners read the same parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$mode eq "func"} {
+    extract_layout
+    foreach corner $flow_corners {
+        write_spef $build/6_final.$corner.spef
+    }
+}
 foreach corner $flow_corners {
-    write_spef $build/6_final.$corner.spef
     read_spef -corner $corner $build/6_final.$corner.spef
 }
 
@@ -26,6 +32,34 @@ foreach corner $flow_corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report.electrical.rpt
 report_clock_skew > $report.skew.rpt
 report_clock_latency > $report.latency.rpt
+
+# Worst path of each corner and check, with its ends; a name without a slash is a port
+set figures {}
+set paths {}
+foreach corner $flow_corners {
+    foreach {check side} {setup max hold min} {
+        set path [lindex [find_timing_paths -corner $corner -path_delay $side -sort_by_slack -group_path_count 1] 0]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        lappend figures ${check}_wns_${corner}_ps [format %.1f [get_property $path slack]] \
+            ${check}_tns_${corner}_ps [format %.1f [total_negative_slack -corner $corner -$side]]
+        lappend paths "${check}_path_$corner $start -> $end[expr {[string first / $start] < 0 || \
+            [string first / $end] < 0 ? " (port path)" : ""}]"
+    }
+}
+if {$mode ne "func"} {
+    set summary [open $report.summary w]
+    foreach {name value} $figures {
+        puts $summary "$name $value"
+        puts "Routed $mode: $name $value"
+    }
+    foreach line $paths {
+        puts $summary $line
+        puts "Routed $mode: $line"
+    }
+    close $summary
+    exit
+}
 
 # Cells by threshold voltage, hold buffers by the name that hold repair gives them, without taps and fillers
 set block [ord::get_db_block]
@@ -54,13 +88,6 @@ foreach inst [$block getInsts] {
 proc um2 {area} { expr {$area / double($::dbu) / $::dbu} }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy]}]
-set figures {}
-foreach corner $flow_corners {
-    lappend figures setup_wns_${corner}_ps [format %.1f [worst_slack -corner $corner -max]] \
-        setup_tns_${corner}_ps [format %.1f [total_negative_slack -corner $corner -max]] \
-        hold_wns_${corner}_ps [format %.1f [worst_slack -corner $corner -min]] \
-        hold_tns_${corner}_ps [format %.1f [total_negative_slack -corner $corner -min]]
-}
 lappend figures cells $cells \
     cell_area_um2 [format %.1f [um2 $cell_area]] \
     hold_buffer_area_um2 [format %.1f [um2 $hold_area]] \
@@ -75,5 +102,9 @@ set summary [open $report.summary w]
 foreach {name value} $figures {
     puts $summary "$name $value"
     puts "Routed: $name $value"
+}
+foreach line $paths {
+    puts $summary $line
+    puts "Routed: $line"
 }
 close $summary

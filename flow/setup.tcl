@@ -36,6 +36,7 @@ proc open_design {stage {sdc constraints/flow.sdc}} {
     }
     read_sdc $sdc
     source $::rc_settings
+    set_via_resistance
     set_dont_use $::dont_use
     if {[info exists ::env(FLOW_HOOKS)]} {
         source $::env(FLOW_HOOKS)
@@ -66,6 +67,29 @@ proc instances_of {master pattern} {
         }
     }
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# The extraction rules leave the cuts without resistance, so each via layer takes the kit's value from its wire
+# settings (in kOhm there)
+proc set_via_resistance {} {
+    set in [open $::rc_settings]
+    set count 0
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> via ohms]} {
+            [[ord::get_db_tech] findLayer $via] setResistance [expr {$ohms * 1000.0}]
+            incr count
+        }
+    }
+    close $in
+    if {!$count} {
+        error "no via resistance found in $::rc_settings"
+    }
+}
+
+# Parasitics of the routed layout
+proc extract_layout {} {
+    set_via_resistance
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 }
 
 # Every supply pin on its net
