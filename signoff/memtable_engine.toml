@@ -101,14 +101,14 @@ model = ["models/fakeram7_64x256.sv"]
 
 # The project's own four-state reset check must see a control output that a lost reset leaves unknown
 [[fault]]
-patch = "tests/faults/response_valid_no_reset.patch"
+patch = "tests/cases/response_valid_no_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
 
 # The scan shift bench must see a chain that skips a flop
 [[fault]]
 name = "scan_chain_broken"
-build = "tclsh tests/faults/scan_chain_broken.tcl"
+build = "tclsh tests/cases/scan_chain_broken.tcl"
 needs = ["build/flow/views/memtable_engine.v", "build/flow/scan_chains.txt"]
 command = "make scan-shift"
 says = "9 passed, 1 failed"
