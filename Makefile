@@ -18,7 +18,8 @@ SETTINGS := flow/settings.tcl constraints/func.sdc constraints/flow.sdc
 LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all tools synth floorplan power scan place cts route final gds views clock-report check-area signoff \
-    power-sources netlist check-floorplan early equivalence image image-routed ci model xcheck scan-shift
+    power-sources netlist check-floorplan early equivalence image image-routed ci model xcheck scan-shift parasitics \
+    clock-estimate
 
 all: place
 
@@ -75,14 +76,25 @@ route: cts
 	@$(STAGE) 5_2_detail_route "$(BUILD)/5_1_global_route.odb $(BUILD)/5_1_route.guide flow/detail_route.tcl \
 	    $(LAYOUT_INPUTS)" "$(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.def" $(LAYOUT) flow/detail_route.tcl
 
-# Fillers, the final database and its routed report
+# Fillers, the ECO on the sign-off command's parasitics of the filled layout, and the routed report of the final
+# database on the flow's own extraction
+ECO_PARASITICS := $(BUILD)/eco_parasitics
 final: route
-	@$(STAGE) 6_final "$(BUILD)/5_2_detail_route.odb flow/final.tcl $(LAYOUT_INPUTS)" \
-	    "$(BUILD)/6_final.odb $(BUILD)/6_final.def" $(LAYOUT) flow/final.tcl
+	@$(STAGE) 5_3_fill "$(BUILD)/5_2_detail_route.odb flow/fill.tcl $(LAYOUT_INPUTS)" \
+	    "$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.def" $(LAYOUT) flow/fill.tcl
+	@$(STAGE) 5_4_eco_parasitics "$(BUILD)/5_3_fill.def $(SIGNOFF)" \
+	    "$(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef" \
+	    signoff run $(SIGNOFF) --only parasitics -D build=$(BUILD) -D layout=5_3_fill --out $(ECO_PARASITICS) -j 4
+	@ECO_PARASITICS=$(ECO_PARASITICS)/parasitics $(STAGE) 6_final "$(BUILD)/5_3_fill.odb \
+	    $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef flow/eco.tcl $(LAYOUT_INPUTS)" \
+	    "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/reports/6_eco.summary" $(LAYOUT) flow/eco.tcl
+	@cat $(BUILD)/reports/6_eco.summary
 	@$(STAGE) 6_report "$(BUILD)/6_final.odb flow/report_final.tcl $(LAYOUT_INPUTS)" \
 	    "$(BUILD)/reports/6_final.summary $(BUILD)/6_final.ss.spef $(BUILD)/6_final.ff.spef" \
 	    $(LAYOUT) flow/report_final.tcl
-	@cat $(BUILD)/reports/6_final.summary
+	@REPORT_MODE=shift $(STAGE) 6_report_shift "$(BUILD)/6_final.odb $(BUILD)/6_final.ss.spef constraints/shift.sdc \
+	    flow/report_final.tcl $(LAYOUT_INPUTS)" "$(BUILD)/reports/6_final_shift.summary" $(LAYOUT) flow/report_final.tcl
+	@cat $(BUILD)/reports/6_final.summary $(BUILD)/reports/6_final_shift.summary
 
 # GDS of the final layout, merged with the cells' layouts by KLayout
 GDS_CELLS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
@@ -93,41 +105,58 @@ gds: final
 	    $(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    $(BUILD)/6_final.gds --lef $$(tclsh flow/lefs.tcl) --cells $(GDS_CELLS) --empty 'fakeram.*'
 
-# Hand-off views: GDS, abstract, timing models and parasitics at SS, TT and FF, netlist, constraints and the clock
-# report
+# Parasitics of the final layout from the sign-off command's own extraction, at SS, TT and FF
+FINAL_PARASITICS := $(BUILD)/signoff_parasitics
+parasitics: final
+	@$(STAGE) 6_parasitics "$(BUILD)/6_final.def $(SIGNOFF)" \
+	    "$(FINAL_PARASITICS)/parasitics/SS.spef $(FINAL_PARASITICS)/parasitics/TT.spef \
+	    $(FINAL_PARASITICS)/parasitics/FF.spef" \
+	    signoff run $(SIGNOFF) --only parasitics -D build=$(BUILD) --out $(FINAL_PARASITICS) -j 4
+
+# Hand-off views: GDS, abstract, timing models and parasitics at SS, TT and FF, netlist, plain constraints, the
+# scan chains and the clock report. A failing clock report stops them.
 VIEWS := $(BUILD)/views
-views: gds
+views: gds parasitics
 	@mkdir -p $(VIEWS)
-	-FLOW_BUILD=$(BUILD) scripts/clock_report
+	FLOW_BUILD=$(BUILD) PARASITICS=$(FINAL_PARASITICS)/parasitics scripts/clock_report
 	@grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/timing_model.sdc
 	@for corner in ss tt ff; do \
-	    VIEW_CORNER=$$corner $(STAGE) 7_views_$$corner "$(BUILD)/6_final.odb $(VIEWS)/timing_model.sdc flow/views.tcl \
-	        $(LAYOUT_INPUTS)" "$(VIEWS)/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.spef" \
-	        $(LAYOUT) flow/views.tcl || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_PARASITICS=$(FINAL_PARASITICS)/parasitics $(STAGE) 7_views_$$corner \
+	        "$(BUILD)/6_final.odb $(FINAL_PARASITICS)/parasitics/SS.spef $(VIEWS)/timing_model.sdc flow/views.tcl \
+	        $(LAYOUT_INPUTS)" "$(VIEWS)/$(DESIGN)_$$corner.lib" $(LAYOUT) flow/views.tcl || exit 1; \
+	    upper=$$(echo $$corner | tr a-z A-Z); \
+	    cp $(FINAL_PARASITICS)/parasitics/$$upper.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
 	done
 	@cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	@cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
-	@cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+	@scripts/handoff_sdc constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
+	@scripts/handoff_sdc constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+	@cp $(BUILD)/scan_chains.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
 	@cp $(BUILD)/reports/clock_report.txt $(VIEWS)/$(DESIGN)_clock_report.txt
 	@ls $(VIEWS)
 
-# Checks of the routed design: the clock report at SS and FF, and utilization, hold buffers and threshold voltages
-clock-report: final
-	FLOW_BUILD=$(BUILD) scripts/clock_report
+# Checks of the routed design: the clock report at SS and FF on the sign-off parasitics, or on the flow's own
+# extraction as an early estimate, and utilization, hold buffers and threshold voltages
+clock-report: parasitics
+	FLOW_BUILD=$(BUILD) PARASITICS=$(FINAL_PARASITICS)/parasitics scripts/clock_report
+
+clock-estimate: final
+	FLOW_BUILD=$(BUILD) ESTIMATE=1 scripts/clock_report
 
 check-area: final
 	FLOW_BUILD=$(BUILD) scripts/check_area
 
-# The whole sign-off and the project's own checks, after every stage is built again where its inputs changed. Each
-# check runs whatever the others find.
-signoff: gds views
+# The whole sign-off, then the views and the project's own checks, after every stage is built again where its
+# inputs changed. Each check runs whatever the others find.
+signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff -j 4 || status=1; \
+	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	FLOW_BUILD=$(BUILD) scripts/check_floorplan || status=1; \
 	FLOW_BUILD=$(BUILD) scripts/check_area || status=1; \
-	FLOW_BUILD=$(BUILD) scripts/clock_report || status=1; \
+	FLOW_BUILD=$(BUILD) scripts/check_timing_model || status=1; \
+	FLOW_BUILD=$(BUILD) scripts/check_abstract || status=1; \
 	exit $$status
 
 # Power sources of the sign-off configuration, from the routed grid
@@ -139,7 +168,7 @@ check-floorplan: place
 	scripts/check_floorplan
 
 early: place
-	signoff run $(SIGNOFF) --early $(BUILD)/3_4_place.def --out $(BUILD)/signoff_early -j $(THREADS)
+	signoff run $(SIGNOFF) -D build=$(BUILD) --early $(BUILD)/3_4_place.def --out $(BUILD)/signoff_early -j $(THREADS)
 
 netlist: place
 	@$(STAGE) 3_6_netlist "$(BUILD)/3_4_place.odb flow/netlist.tcl $(LAYOUT_INPUTS)" \
@@ -188,7 +217,8 @@ xcheck:
 
 # Scan shift through every chain of the routed netlist, from the views and the chain file that the flow wrote
 scan-shift:
-	@SCAN_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift
+	@SCAN_SIM="$(SCAN_SHIFT_SIM)" SCAN_NETLIST=$(VIEWS)/$(DESIGN).v SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	    scripts/scan_shift
 
 # Small picture of the routed layout for the README
 doc/layout.png: $(BUILD)/6_final.def flow/image.tcl

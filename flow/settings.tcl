@@ -123,6 +123,11 @@ set setup_margin 15
 set hold_margin 20
 set hold_buffer_percent 8
 
+# ECO on the sign-off parasitics, in ps. The flow's earlier repairs work on estimates, which left FF hold 16 ps
+# under their margin at sign-off.
+set eco_setup_margin 10
+set eco_hold_margin 10
+
 # Global route: share of each layer's capacity held back. The buses between the banks cross the mid strip on the
 # horizontal layers, so M4 and M6 keep less back.
 set route_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2}

@@ -1,6 +1,6 @@
-# Hand-off views of one corner, VIEW_CORNER, in a session of its own: the timing model and the parasitics, and at
-# SS also the abstract and the netlist. The constraints leave out set_driving_cell, which the model would count
-# into every arc.
+# Hand-off views of one corner, VIEW_CORNER, in a session of its own: the timing model on the sign-off command's
+# parasitics of the final layout (VIEW_PARASITICS), and at SS also the abstract and the netlist. The constraints
+# leave out set_driving_cell, which the model would count into every arc.
 set view_corner $::env(VIEW_CORNER)
 set flow_corners [list $view_corner]
 set clock_tree_built 1
@@ -9,9 +9,7 @@ set views $build/views
 open_design 6_final $views/timing_model.sdc
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${design}_$view_corner.spef
-read_spef $views/${design}_$view_corner.spef
+read_spef $::env(VIEW_PARASITICS)/[string toupper $view_corner].spef
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views/${design}_$view_corner.lib
 
 if {$view_corner eq "ss"} {

@@ -1,10 +1,15 @@
 include = "signoff/memtable_engine.limits.toml"
 design = "design.json"
 
+# The flow's build folder and the layout to judge; the flow's ECO stage names the filled layout before the ECO
+[vars]
+build = "build/flow"
+layout = "6_final"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/$layout.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Fillers in every gap of the rows, and the final database and DEF
+# Fillers in every gap of the rows
 set flow_corners {ss ff}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -9,4 +9,4 @@ global_connect
 check_placement -verbose
 check_supplies
 
-save_stage 6_final
+save_stage 5_3_fill
