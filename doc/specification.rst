@@ -226,11 +226,19 @@ get an always-enabled gate of the same cell, so gated and free branches are buil
 alike. Below the gates the tree builder works to a skew bound on the gated nets
 listed to it.
 
-The trunk wires are 0.416 um wide, from the width table of M6 and M7, at the
-0.072 um spacing that the table sets for wide wires. The corner port lies about
-280 um of wire from the middle of the die. At the 0.16 um width of the first
-layouts that stretch took 41 ps at SS and gave the middle buffer a 124 ps edge,
-so the trunk alone used 160 ps of the 350 ps insertion budget.
+The trunk wires are 0.16 um wide, from the width table of M6 and M7. The
+250 um from the corner to the middle buffer take about 40 ps at SS and reach it
+with a 125 ps edge. Wider trunk wires (0.416 um) gained nothing, because the
+extraction rules give every width the resistance of the narrowest, and a
+repeater halfway cost more delay than it saved. The trunk and the balance
+buffers are kept out of every later repair.
+
+The trees below the gates differ in depth and span, so the gates of the quicker
+trees get a delay buffer at their clock input. A balance buffer brings a gate's
+mean arrival up to, never past, a target 20 ps under that of the latest gate,
+which gets none. The estimates at that stage are 10 to 20 ps off the extracted
+layout, gate by gate, and a buffer that brought a gate exactly to the latest
+one's arrival often made it the latest sink of the block after routing.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -275,7 +283,18 @@ from the schedule rather than from hold buffers.
      - 15 ps
 
 The insertion delay target is 350 ps at SS and FF, SRAM pins included. The clock
-report gives each SRAM pin's lead as a figure.
+report measures it as follows. The latency of a sink is the arrival of the
+rising edge at its clock pin, counted from an ideal edge at the ``clk`` port
+with no source latency, midway between its early and late arrival under the
+functional constraints (whose 5% derates then cancel). The insertion delay is
+the latest latency over every register and SRAM clock pin, and the skew is the
+spread of latencies over the same sinks. The report also gives the mean over
+the registers alone, which is how the sign-off command defines its mean clock
+arrival, and the two agree once both read the same parasitics. The hand-off
+figures read the parasitics that the sign-off command extracts from the routed
+layout, with via resistance. The flow's own extraction gives an early estimate
+only, which read 22 ps low at SS on the layout of run 07. The clock report
+gives each SRAM pin's lead as a figure.
 
 Resets
 ------

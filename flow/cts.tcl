@@ -201,8 +201,9 @@ proc mean_arrival {pins} {
 }
 
 # Balance the gates. The trees below the gates differ in depth and span, and the builder balances each one
-# alone, so the gates of the quicker trees get delay buffers at their clock input while a buffer brings their mean
-# arrival nearer that of the latest one.
+# alone, so the gates of the quicker trees get delay buffers at their clock input. A buffer brings a gate's mean
+# arrival up to, never past, a target that lies balance_allowance under the latest gate's, so that the latest
+# gate, which has no buffer, still sets the insertion delay on the extracted layout.
 set sinks {}
 foreach gate [dict keys $gates] {
     dict set sinks $gate [gate_sinks $gate]
@@ -211,7 +212,7 @@ set arrivals {}
 dict for {gate pins} $sinks {
     dict set arrivals $gate [mean_arrival $pins]
 }
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $balance_allowance}]
 dict for {gate arrival} $arrivals {
     while {$target - $arrival > $balance_tolerance} {
         lassign [[$block findInst $gate] getLocation] x y
@@ -222,10 +223,12 @@ dict for {gate arrival} $arrivals {
         foreach cell $balance_cells {
             replace_cell [get_cells [$inst getName]] $cell
             set trial [mean_arrival [dict get $sinks $gate]]
-            lappend trials [list [expr {abs($target - $trial)}] $cell $trial]
+            if {$trial <= $target} {
+                lappend trials [list [expr {$target - $trial}] $cell $trial]
+            }
         }
         lassign [lindex [lsort -real -index 0 $trials] 0] gap cell trial
-        if {$gap >= abs($target - $arrival)} {
+        if {![llength $trials] || $gap >= $target - $arrival} {
             # An empty list would take out every buffer, the tree's too
             set buffer [get_cells [$inst getName]]
             if {[llength $buffer] != 1} {

@@ -89,9 +89,9 @@ set place_density 0.62
 set signal_layers {M2 M7}
 
 # Clock tree. Each clock gate stands at the tap of its region: the west strip, its bank's channel or the east
-# strip. The trunk runs on M6 and M7 at a wire width of 0.416 um from the layers' width tables, at the spacing that
-# the tables set for wide wires. At 0.16 um the 280 um from the corner to the middle buffer took 41 ps at SS and
-# gave that buffer a 124 ps edge.
+# strip. The trunk runs on M6 and M7 at the wire width of 0.16 um, the least that the layers' width tables allow
+# above the minimum. Wider trunk wires gained nothing: the extraction rules give every width the resistance of the
+# narrowest, and the wider wire only added capacitance.
 set clock_gate_taps {
     u_clock_gate_west west
     u_clock_gate_relay_0 u_bank_0
@@ -109,11 +109,12 @@ set trunk_cell BUFx24_ASAP7_75t_SL
 set branch_cell BUFx16f_ASAP7_75t_SL
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set trunk_layers M6-M7
-set trunk_width 0.416
+set trunk_width 0.16
 set trunk_spacing 0.072
 set trunk_inset 4.0
 set balance_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set balance_tolerance 6.0
+set balance_allowance 20.0
 set sram_lead 20.0
 set sram_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set sram_max_slew 70.0

@@ -36,7 +36,6 @@ proc open_design {stage {sdc constraints/flow.sdc}} {
     }
     read_sdc $sdc
     source $::rc_settings
-    set_via_resistance
     set_dont_use $::dont_use
     if {[info exists ::env(FLOW_HOOKS)]} {
         source $::env(FLOW_HOOKS)
