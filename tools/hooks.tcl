@@ -7,7 +7,3 @@ set_opt_config -copy_registers off -keep_cones 1
 # The tree builder's own options: a bound on the skew of each tree below a clock gate, and the clock slew aimed at
 # on register pins at SS (ps), which keeps the typical slew under its limit of 60 ps.
 set ::tool_options(clock_tree_synthesis) {-max_skew 30 -max_slew 85}
-
-# Estimates read the kit's extraction rules, so that placement, the tree builder and repair see the parasitics that
-# the routed layout is extracted with. Before, the tree was balanced on estimates 10 to 20 ps off the extraction.
-set_extraction_rules_file $::platform/rcx_patterns.rules
