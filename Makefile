@@ -19,7 +19,7 @@ LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all tools synth floorplan power scan place cts route final gds views clock-report check-area signoff \
     power-sources netlist check-floorplan early equivalence image image-routed ci model xcheck scan-shift parasitics \
-    clock-estimate
+    clock-estimate reset-checks
 
 all: place
 
@@ -152,6 +152,7 @@ signoff: gds
 	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) reset-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	FLOW_BUILD=$(BUILD) scripts/check_floorplan || status=1; \
 	FLOW_BUILD=$(BUILD) scripts/check_area || status=1; \
@@ -198,6 +199,7 @@ tools:
 ci: tools
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) xcheck
+	$(MAKE) reset-checks
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -214,6 +216,24 @@ xcheck:
 	@$(FOUR_STATE_SIM) -f build/xcheck/files.f --top xcheck_tb > build/xcheck/xcheck.log 2>&1; \
 	    status=$$?; grep -h "XCHECK" build/xcheck/xcheck.log; \
 	    [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/xcheck/xcheck.log
+
+# Reset checks bound into the RTL's units, over every run of the bench, in the four-state simulator. They stand
+# outside the bench that the sign-off builds, which must not reach inside the design.
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+RESET_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+reset-checks:
+	@mkdir -p build/reset_checks
+	@printf '%s\n' models/fakeram_256x128.sv models/fakeram7_64x256.sv $(RTL) $(BENCH) tb/memtable_reset_checks.sv \
+	    > build/reset_checks/files.f
+	@failed=0; \
+	for run in $(RESET_RUNS); do \
+	    args=$$(python3 -c 'import json, sys; print([a for a in json.load(open("design.json"))["bench"]["plusargs"] \
+	        if a.split()[0] == "+test=" + sys.argv[1]][0])' $$run); \
+	    $(FOUR_STATE_SIM) -f build/reset_checks/files.f --top memtable_engine_tb $$args \
+	        > build/reset_checks/$$run.log 2>&1 && grep -q "^BENCH PASS" build/reset_checks/$$run.log \
+	        || { echo "RESET CHECK FAIL $$run, see build/reset_checks/$$run.log"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "reset checks: $$failed of $(words $(RESET_RUNS)) runs failed"; [ $$failed -eq 0 ]
 
 # Scan shift through every chain of the routed netlist, from the views and the chain file that the flow wrote
 scan-shift:

@@ -421,6 +421,45 @@ active bank has frozen and no bank is empty, gets are still
 accepted and answered until the next put or delete reaches the input register,
 which then waits as above.
 
+Latency
+-------
+
+Latency is counted in ``clk`` cycles, from the cycle in which a command is
+accepted to the cycle in which its response leaves. The engine bounds it only
+when it is idle. A get, put or delete finds the engine idle when, at its
+acceptance, every other command in flight has the reserved opcode and every bank
+that has filled was handed over (its last beat taken) more than 16 cycles before,
+and when ``rsp_ready`` then stays high and no other command is accepted until its
+response leaves. With b the bank that takes the next put and n the entries it
+holds, the response then leaves within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Latency on an idle engine
+   * - get
+     - at most 13 + 2b + 3n cycles
+   * - put or delete
+     - at most 61 + 2b + 3n cycles
+
+A search reads each entry of the bank at most once (a get reads the entry it
+ends on twice), one every three cycles, and the messages and results of bank b
+pass b more relay stages each way. The responses of k reserved commands in
+flight may leave first, one every two cycles, so the bound is 2k + 5 cycles where
+that is larger. For example, a get is answered within 13 cycles while bank 0 is
+empty, and a put into bank 3 holding 510 entries within 1,597 cycles. With random
+keys a search reads only a few entries, so latencies stay far below the bound for
+a large bank.
+
+The first beat of a run is offered within 202 cycles after the response of the
+last put or delete of its bank has left, if ``FLUSH_PAUSE`` stays clear, every
+earlier run was handed over more than 16 cycles before that response, and every
+get accepted up to 16 cycles after that handover has been answered by then (such
+a get can hold the previous bank and delay the start by a cycle). Most of this
+time goes into reading the bank's first 64 entries, one every three cycles,
+before the first beat can leave.
+
 Resets
 ------
 

@@ -24,13 +24,17 @@ Files
    * - ``tb/memtable_engine_tb.sv``
      - The bench top: clocks, resets, host driver, response and stream sinks,
        APB requester, scoreboard, watchdogs and the twelve runs.
+   * - ``tb/memtable_reset_checks.sv``
+     - Reset checks bound into the RTL's units, for RTL simulation outside the
+       sign-off (see Reset checks).
    * - ``tests/xcheck_tb.sv``
      - The four-state check for the simulator (see below).
 
 The model file must be compiled before the bench top. The bench instantiates
 the engine with its default ``NUM_CONTEXTS`` of 6, overrides no parameter,
 reaches into no instance and writes no file. Its own ``CONTEXTS`` must be
-changed with that default.
+changed with that default. Only the reset checks reach into the RTL, and they
+stand outside the bench that signoff builds.
 
 Stimulus and checking
 ---------------------
@@ -63,6 +67,15 @@ yet, in strictly ascending order of key and then descending sequence. Together
 these make every run exactly the sorted contents of its bank. Runs must leave
 in the order the banks filled.
 
+Latency is judged against the bounds of the interface. A get, put or delete
+accepted on an idle engine, as the interface defines it, must be answered within
+its bound. Its check is dropped as soon as another command is accepted or
+``rsp_ready`` is low. When the last put or delete of a filling has been answered,
+the first beat of its run must be offered within 202 cycles, unless
+``FLUSH_PAUSE`` is set or being written, an earlier run was not handed over more
+than 16 cycles before, or a get accepted up to 16 cycles after that handover is
+still in flight. Each run prints how many commands and runs met these bounds.
+
 The following rules are checked in every cycle of every run.
 
 .. list-table::
@@ -82,6 +95,10 @@ The following rules are checked in every cycle of every run.
    * - Waiting put
      - No command is accepted while a put or delete waits for a bank whose
        previous run has not been handed over.
+   * - Latency
+     - A command on an idle engine is answered within its bound, and a run's
+       first beat is offered within 202 cycles of the last response of its
+       bank's puts, under the conditions above.
    * - APB
      - ``apb_pready`` is low while ``apb_rst_n`` is low, ``apb_prdata`` is 0
        whenever ``apb_pready`` is low, and on completed writes and errors.
@@ -123,7 +140,8 @@ Runs
      - Case M2 three times. Three banks filled to 509 entries, then a slow put
        (a key beyond the last, or equal to the largest) followed at once by a
        fast put (a key that sorts first), with deletes in some rounds. Each run
-       must hold all 511.
+       must hold all 511. Then case L1 in bank 3, six gets and a put on an idle
+       engine at 32, 128, 384 and 503 entries of bank 3, and bank 3's run.
    * - ``rotation``
      - Five fillings through banks 0, 1, 2, 3, 0 with puts, deletes and gets,
        many aimed at the bank being streamed and at the run just handed over,
@@ -224,13 +242,44 @@ cycles apart here.
        bank), then one key put twice, at sequences 10 and 11 in the first
        filling after reset, with gets at every sequence.
 
+Latency bounds
+--------------
+
+The bounds of the interface were set from the RTL's latencies on an idle engine,
+measured with the bench before they were written down. In banks 0 and 3, a get
+whose search reads r nodes of bank b was answered 7 + 2b + 3r cycles after its
+acceptance. A search reads each of the n entries at most once, except that a get
+reads the node it ends on again at level 0, so the slowest get takes
+10 + 2b + 3n cycles. The slowest put or delete measured, of height 5, with a
+predecessor other than the head at every level and a search through all n
+entries, took 58 + 2b + 3n cycles. Both bounds add a margin of 3 cycles, one
+node read. With random keys the searches are short: at 503 entries the idle gets
+and puts of the ``last_nodes`` run took 40 to 82 cycles, against bounds of 1,528
+and 1,576.
+
+The first beat of a run was offered 202 cycles after the last response of its
+bank's puts in 19 of the 20 fillings that met the conditions, in eight runs, and
+201 cycles after it in the ``stalls`` run, where ``rsp_ready`` held that response
+back. The path from the last link to the first beat has a fixed length, so that
+bound has no margin.
+
+Case L1 (``last_nodes``) builds bank 3 so that a get reads all of its nodes and
+the last one twice: nodes of heights 5, 5, 5, 4, 3, 2, 1 and 5 in key order,
+each set through ``HEIGHT_SEED`` (h - 1 pairs of zero bits from bit 0 up give
+height h), and a get of a key between the last two. It is answered in 40 cycles
+against a bound of 43, once from context 0 and once from context 5, while five
+reserved commands hold the other contexts with their responses waiting. The puts
+of height 5 above nodes of height 5 that build it meet the put bound less its
+margin as well.
+
 Run times
 ---------
 
 The figures below are from signoff's bench check (``signoff run
-signoff/memtable_engine.toml --only bench``) on the RTL of commit d5579c4. Seconds are
-Verilator's wall time of each run. Signoff measured 3.19 s of simulation for
-all twelve runs together, and ``bench_cycles_per_op`` is 15.99.
+signoff/memtable_engine.toml --only bench,coverage,mutants``, output in
+``build/signoff_mutants_after``) on the RTL of commit d5579c4. Seconds are
+Verilator's wall time of each run. Signoff measured 2.97 s of simulation for all
+twelve runs together, and ``bench_cycles_per_op`` is 15.99.
 
 .. list-table::
    :header-rows: 1
@@ -242,31 +291,31 @@ all twelve runs together, and ``bench_cycles_per_op`` is 15.99.
    * - workload
      - ``+test=workload +seed=1``
      - 52,536
-     - 0.39
+     - 0.44
    * - ordering
      - ``+test=ordering +seed=2``
      - 39,756
-     - 0.18
+     - 0.21
    * - gap
      - ``+test=gap +seed=3``
      - 61,768
-     - 0.27
+     - 0.29
    * - last_nodes
      - ``+test=last_nodes +seed=4``
-     - 34,318
-     - 0.16
+     - 47,965
+     - 0.24
    * - rotation
      - ``+test=rotation +seed=5``
      - 67,527
-     - 0.53
+     - 0.33
    * - full
      - ``+test=full +seed=6``
      - 56,025
-     - 0.40
+     - 0.42
    * - stalls
      - ``+test=stalls +seed=7``
      - 25,792
-     - 0.11
+     - 0.12
    * - apb
      - ``+test=apb +seed=8``
      - 7,648
@@ -274,19 +323,19 @@ all twelve runs together, and ``bench_cycles_per_op`` is 15.99.
    * - core_reset
      - ``+test=core_reset +seed=9``
      - 58,357
-     - 0.52
+     - 0.28
    * - apb_reset
      - ``+test=apb_reset +seed=10``
      - 8,562
-     - 0.07
+     - 0.04
    * - resets
      - ``+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11``
      - 49,019
-     - 0.35
+     - 0.33
    * - random
      - ``+test=random +seed=12``
      - 34,934
-     - 0.17
+     - 0.22
 
 The resets run starts every variable at a random value (the Verilator
 plusargs), and passes from that start.
@@ -301,10 +350,32 @@ The branch not taken is the false arm of ``if (!page_full[write_page])`` in
 holds, and it cannot: ``flush_space`` holds the banks' reads 24 entries before
 the write page is full, and the last page of a 511-entry run holds 63 entries.
 
-Signoff's mutants check (``--only mutants``, same RTL) catches 27 of 30 mutants
-drawn over all modules (one more proved equivalent and replaced) and 16 of 20
-in control logic, against bars of 26 and 14. The survivors change no port
-behaviour that the interface fixes:
+Signoff's mutants check (``--only mutants``, same RTL) draws 30 mutants over all
+modules (one more proved equivalent and replaced) and 20 in control logic,
+against bars of 26 and 14. Before the latency bounds it caught 27 and 16 of them
+(output in ``build/signoff_final``), and with them it catches 28 and 18
+(``build/signoff_mutants_after``). Three former survivors are caught, each by the
+``last_nodes`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Failing check
+   * - 11
+     - ``unlinked[8]`` of the bank manager read inverted, so a bank freezes up
+       to one cycle late
+     - first beat of bank 1 not offered 202 cycles after the last response of
+       its puts (round 1)
+   * - 105
+     - ``bound_node`` of context 5 of bank 3 not updated after a step
+     - the get of case L1 from context 5 not answered within 43 cycles
+   * - 106
+     - ``current_pointers`` of context 0 of bank 3 not updated after a step
+     - the get of case L1 from context 0 not answered within 43 cycles
+
+The four survivors change no port behaviour that the interface fixes:
 
 .. list-table::
    :header-rows: 1
@@ -312,34 +383,83 @@ behaviour that the interface fixes:
    * - Mutant
      - Change
      - Why no run fails
-   * - 11
-     - ``unlinked[8]`` of the bank manager read inverted
-     - The count then reads zero only every other cycle, so a bank freezes at
-       most one cycle late. Only timing moves.
    * - 13
      - bit 1 of ``done & after_last`` stuck at 0 in the response port
-     - It changes which done context is answered first. Responses may leave
-       in any order.
+     - It matters only when context 0 was answered last and contexts 0 and 1
+       finish in the same cycle: context 0 then goes first instead of context 1,
+       and the other result leaves one response (two cycles) later. Responses
+       may leave in any order. A bound on how long a finished result waits
+       cannot see it either, because the moment a result finishes is not
+       visible at the port, and a bound that the port can judge allows two
+       cycles for every response ahead, as the idle bound does. Only the exact
+       round-robin order of contexts would show it, and which context a command
+       takes is not part of the interface.
    * - 21
      - the reset of the ``run_done`` relay of bank 0 lost
      - The relay copies a flush unit that is itself in reset, and the bank
-       manager that reads it is in reset at the same time.
+       manager that reads it is in reset at the same time. The reset checks
+       catch it.
    * - 94
      - reset value of a valid bit that bank 3 sends to bank 2's relay inverted
      - The spurious valid is sent while the reset holds its readers, and at
        most one step of it outlives the reset. It can only reach a context
-       that waits for bank 3, which no context does after a reset.
+       that waits for bank 3, which no context does after a reset. The reset
+       checks catch it.
    * - 102
      - ``owed`` of context 3 of bank 0 set by a reset or clear
      - The bank sends the owed result in the first free cycle after the clear,
        before any context can be dispatched to the bank again, and the merge
-       drops it.
-   * - 105, 106
-     - ``bound_node`` and ``current_pointers`` of one context of bank 3 not
-       updated after a step
-     - The search skips less and restarts from the head pointers at the
-       lower level, and a put's recheck mends its recorded successors, so
-       results are right and only take longer.
+       drops it. The reset checks catch it.
+
+The reset checks cannot count in signoff. Its design check fails a bench that
+reaches inside the design (``bench/inside``, which a ``bind`` in the bench's
+files trips), and its mutants check simulates each mutant on a netlist that Yosys
+has flattened, where no unit is left to bind to. A run on the RTL cannot tell
+itself from a netlist run either: the RTL, gate-level and mutant builds compile
+the same bench files with the same defines (``FUNCTIONAL``, ``UNIT_DELAY``) and
+the same plusargs, the netlist ahead of the RTL files. So the checks stand in a
+file of their own, outside ``design.json``.
+
+Reset checks
+------------
+
+``tb/memtable_reset_checks.sv`` binds a checker into every instance of five units
+of the RTL. Each looks at the edge after a reset has been seen and requires these
+to be clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clear after a reset
+   * - ``relay_register``
+     - the output
+   * - ``memtable_bank``
+     - the valid bits of the broadcast, result and flush relays, the space
+       level, and the bank's own result and flush entry
+   * - ``bank_context_store``
+     - owed results and puts waiting for the link token, also after a CLEAR
+   * - ``result_merge``
+     - done contexts and pending banks
+   * - ``bank_manager``
+     - the message valid bit and the east clock enable
+
+The file is compiled after the bench top, with the RTL and the macro models. With
+it, all twelve runs passed in Verilator from zero, one and random starts
+(``+verilator+rand+reset+0``, ``1`` and ``2``), and in the four-state simulator
+with the kit's sequential cell models, as for the four-state check. On copies of
+the RTL with mutants 21, 94 and 102 put in by hand, the ``apb`` run failed with
+``a_relay_cleared`` on ``u_run_done_relay_0``, ``a_outputs_cleared`` on
+``u_bank_3`` (result valid 1) and ``a_contexts_cleared`` on
+``u_bank_0.u_context_store`` (owed ``001000``). Mutants 94 and 102 failed from
+every start. Mutant 21 shows only when the relay's input holds a 1 at the reset,
+so it failed from a start with ones and, as an unknown output, in the four-state
+simulator, and passed from zeros.
+
+``make reset-checks`` runs all twelve runs with the checks in the four-state
+simulator (about 15 s), and ``make signoff`` and CI run it. It passed on the RTL,
+and with the copy of mutant 94 in place of ``rtl/`` all twelve runs failed, the
+``resets`` run with ``a_outputs_cleared`` on ``u_bank_3``.
 
 Four-state check
 ----------------
@@ -359,10 +479,13 @@ Not checked
   shift simulation is a separate script.
 - ``HEIGHT_SEED`` is checked at quiet points only. Heights themselves and the
   p = 1/4 distribution are not visible at the ports.
-- Response order, and the timing of the engine beyond the bounds above: when
-  a bank freezes, how long a search takes and which done context answers
-  first. The workload run reports cycles per operation but does not judge
-  it. Four of the surviving mutants change only these.
+- Response order, which the interface leaves free, and latency beyond the idle
+  bounds: under load, contexts share each bank's pipeline and the response
+  port, and no bound is checked. The workload run reports cycles per operation
+  but does not judge it. Mutant 13 changes only the order of two results that
+  finish in the same cycle.
+- Reset of registers that no port shows while the units are in reset (mutants
+  21, 94 and 102). The reset checks see them, outside signoff.
 - The moment a draining bank is emptied. The interface says a bank becomes
   empty once every get that was searching it "has answered". The RTL empties
   it once each of those gets has its result from that bank, which can be a
