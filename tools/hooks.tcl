@@ -7,3 +7,11 @@ set_opt_config -copy_registers off -keep_cones 1
 # The tree builder's own options: a bound on the skew of each tree below a clock gate, and the clock slew aimed at
 # on register pins at SS (ps), which keeps the typical slew under its limit of 60 ps.
 set ::tool_options(clock_tree_synthesis) {-max_skew 30 -max_slew 85}
+
+# laypnr times a gate whose inputs carry one signal as if those inputs switched together, which adds delay (5.2 ps
+# on one AO332x1 at SS); the sign-off timer takes them one by one. Optimizing stages keep that pessimism. Stages
+# that report or hand off timing set ::timing_as_signoff before they open the design, and are timed as sign-off
+# times them.
+if {[info exists ::timing_as_signoff]} {
+    set_joint_inputs 0
+}
