@@ -3,6 +3,8 @@
 # parasitics that the other modes read.
 set flow_corners {ss ff}
 set clock_tree_built 1
+# Gates whose inputs share a signal are timed one input at a time, as the sign-off timer does (tools/ notes)
+set timing_as_signoff 1
 source [file join [file dirname [info script]] setup.tcl]
 set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
 open_design 6_final constraints/$mode.sdc

@@ -4,6 +4,8 @@
 set view_corner $::env(VIEW_CORNER)
 set flow_corners [list $view_corner]
 set clock_tree_built 1
+# Gates whose inputs share a signal are timed one input at a time, as the sign-off timer does (tools/ notes)
+set timing_as_signoff 1
 source [file join [file dirname [info script]] setup.tcl]
 set views $build/views
 open_design 6_final $views/timing_model.sdc
