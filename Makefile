@@ -145,12 +145,13 @@ clock-estimate: final
 check-area: final
 	FLOW_BUILD=$(BUILD) scripts/check_area
 
-# The whole sign-off, then the views and the project's own checks, after every stage is built again where its
-# inputs changed. Each check runs whatever the others find.
+# The views, the whole sign-off and the project's own checks, after every stage is built again where its inputs
+# changed. The views come first, since the sign-off's planted scan fault runs on the views' netlist. Each check
+# runs whatever the others find.
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) reset-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
