@@ -3,56 +3,151 @@ Integration notes
 
 The memtable engine is delivered as one flat hard block. The controller carries
 four copies, one per key-space shard. This page lists what the chip needs to
-know to place, connect, time and power each copy. The port contract is in the
-interface document, and the design in the specification.
+know to place, connect, time, power and test each copy. The port contract is in
+the interface document, and the design in the specification. The figures below
+come from the release candidate, run 09 in the run records.
 
 Views
 -----
+
+``make views`` builds every view into ``build/flow/views`` from the final
+routed database. The parasitics are the sign-off command's own extraction of
+that layout, with via resistance, and the timing models and the clock report
+are computed on them. A failing clock report stops the views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built by
+     - File
      - Notes
    * - GDS
-     - ``make gds``
-     - merged with the standard cells and the SRAM abstracts of the kit
+     - ``memtable_engine.gds``
+     - merged with the standard cells; the SRAMs are the kit's abstracts
    * - LEF
-     - ``make views``
-     - pins on M4 to M7 at the edges given below, obstruction over the core
+     - ``memtable_engine.lef``
+     - 378.00 by 191.16 um, pins on the edges below, obstruction over the die
+       on M1 to M9, ``VDD`` and ``VSS`` pins on the M9 straps
    * - Liberty
-     - ``make views``
-     - one file for each of SS, TT and FF, each written in a session with that
-       corner alone, from constraints without a driving cell
+     - ``memtable_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - each written in a session with its corner alone, from the functional
+       constraints without a driving cell, timed as the sign-off timer times
    * - Netlist
-     - ``make views``
-     - the routed netlist, with scan stitched
+     - ``memtable_engine.v``
+     - the routed netlist, with the scan chains stitched
    * - SPEF
-     - ``make views``
-     - extracted from the routed database, one file for each corner
+     - ``memtable_engine_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the sign-off extraction of the routed layout
    * - SDC
-     - ``constraints/``
-     - ``func.sdc`` and ``shift.sdc``
+     - ``memtable_engine_func.sdc``, ``memtable_engine_shift.sdc``
+     - plain SDC, written by ``scripts/handoff_sdc`` from the project's
+       constraints, with the port budgets against ``clk`` and ``apb_clk``
    * - Clock report
-     - ``make clock-report``
-     - insertion delay at every SRAM clock pin and its neighbouring flops
+     - ``memtable_engine_clock_report.txt``
+     - latency of every sink at SS, TT and FF, on the sign-off parasitics
+   * - Scan chains
+     - ``memtable_engine_scan_chains.txt``
+     - chain, position and flop of every scan cell
 
-``make views`` writes all of them into ``build/flow/views`` from the routed
-database. The views of run 07 come from the signed-off layout.
+Two checks of our own hold the views to the layout, and ``make signoff`` runs
+both. ``scripts/check_timing_model`` times the routed layout with its SPEF and,
+in sessions of their own, a one-cell wrapper of the Liberty model, at SS and at
+FF, with the same constraints read before the clocks are propagated, so that
+every port delay counts from the clock edge at the port as the model's arcs do.
+It compares the worst setup and hold slack at every port and the earliest and
+latest clock insertion, and allows 5 ps. The reset inputs are listed and not
+compared, because the layout bounds them by a maximum delay that leaves out the
+clock latency, while the model gives them a recovery arc against the clock
+port. On the release views every compared figure agrees within 0.86 ps (run 09).
+The models are written with a gate's inputs that share a signal timed one by
+one, as the sign-off timer times them; the layout tool's optimizing stages time
+them as switching together, and a model written that way was 5.67 ps more
+pessimistic at the setup arc of ``flush_tready`` at SS, which the check failed. A
+copy of the SS model with the setup arc of ``cmd_valid`` raised by 20 ps failed
+the check at ``cmd_valid``.
+
+``scripts/check_abstract`` holds the LEF to the routed DEF and the floorplan.
+The size must equal the die, and every pin must have the DEF's name, direction,
+rectangle and layer on the edge that the floorplan gives it. The obstructions
+must cover the core on M1 to M7, except near a pin on the same layer, and the
+supply pins must lie on the M9 straps. All 15 items pass on the release views.
+Copies with a wider size, with ``cmd_valid`` moved to M6 and with a 10 um gap
+in the M3 obstruction each failed it.
 
 Clocks
 ------
 
 ``clk`` enters at the north-west corner of the block, where the chip's clock
 spine ends, and drives one tree inside the block to every flop, clock gate and
-SRAM clock pin. The chip must bring ``clk`` to that corner with its own insertion
-delay known, because the block's port budgets count from the mean clock arrival
-at the block's registers. ``apb_clk`` enters on the south edge and has its own
-small tree. The two clocks are asynchronous to each other.
+SRAM clock pin. ``apb_clk`` enters on the south edge and has its own small tree.
+The two clocks are asynchronous to each other. A sink's latency is counted from
+an ideal edge at the port to its clock pin, midway between its early and late
+arrival, on the sign-off parasitics.
+
+.. list-table:: Clock latency inside the block (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest sink
+     - Mean over registers
+     - Latest sink
+     - Skew
+   * - ``clk``
+     - SS
+     - 288.8
+     - 326.8
+     - 344.0
+     - 55.2
+   * - ``clk``
+     - TT
+     - 227.7
+     - 261.9
+     - 277.0
+     - 49.3
+   * - ``clk``
+     - FF
+     - 194.7
+     - 228.0
+     - 242.6
+     - 47.9
+   * - ``apb_clk``
+     - SS
+     - 47.2
+     - 47.7
+     - 48.1
+     - 0.9
+   * - ``apb_clk``
+     - TT
+     - 35.6
+     - 36.2
+     - 36.6
+     - 1.0
+   * - ``apb_clk``
+     - FF
+     - 29.8
+     - 30.3
+     - 30.8
+     - 1.1
+
+The ``clk`` sinks include the 18 SRAM clock pins, which are scheduled about
+19 ps ahead of the registers that drive them. The chip balances the four copies
+on the mean register arrival, since the port budgets count from it, and each
+copy's latest sink sets how late its registers launch against the chip's own.
 
 Port timing
 -----------
+
+The budgets count from the block's mean clock arrival at its registers. The
+plain SDC writes them against the clock port, so the chip adds the mean arrival
+of the corner from the table above. For example, the 480 ps input budget of
+``cmd_*`` at SS means the data must settle 480 ps after the edge reaches the
+block's registers, which is 806.8 ps after the edge at the ``clk`` port. Every
+input may change 0 ps after the mean arrival, and every output may change as
+early as the mean arrival. The last column gives the block's own hold margin at
+FF in the functional mode with those minimum delays. Where it is small, the
+chip must hold its data for at least the minimum delay and may not count on
+more.
 
 .. list-table::
    :header-rows: 1
@@ -60,18 +155,43 @@ Port timing
    * - Ports
      - Edge
      - Budget
-   * - ``cmd_*``, ``rsp_*``
+     - Own hold margin at FF
+   * - ``cmd_valid``, ``cmd_data``
      - west
-     - 480 ps input and output delay against ``clk``
-   * - ``flush_*``
+     - 480 ps input delay against ``clk``
+     - 20.2 ps
+   * - ``rsp_ready``
+     - west
+     - 480 ps input delay against ``clk``
+     - 28.6 ps
+   * - ``cmd_ready``, ``rsp_valid``, ``rsp_data``
+     - west
+     - 480 ps output delay against ``clk``
+     - 58.2 ps
+   * - ``flush_tready``
      - east
-     - 540 ps against ``clk``; 10 fF load on outputs
-   * - ``apb_p*``
+     - 540 ps input delay against ``clk``
+     - 23.4 ps
+   * - ``flush_tvalid``, ``flush_tdata``, ``flush_tlast``
+     - east
+     - 540 ps output delay against ``clk``, 10 fF load
+     - 50.9 ps
+   * - ``apb_psel`` to ``apb_pwdata``
      - south
-     - 4 ns against ``apb_clk``
-   * - ``scan_*``
+     - 4 ns input delay against ``apb_clk``
+     - 19.8 ps
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - south
-     - 4 ns in shift mode; not observed in functional mode
+     - 4 ns output delay against ``apb_clk``
+     - 48.0 ps
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 4 ns in the shift mode, not observed in the functional mode
+     - 20.9 ps
+   * - ``rst_n``, ``apb_rst_n``
+     - north, south
+     - asynchronous, at most 1,072 ps from the port to the synchronizers
+     - not timed for hold
 
 Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 4 fF unless given above.
 
@@ -96,25 +216,69 @@ Resets
 
 ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and synchronized inside.
 The core reset must be held for at least 64 ``clk`` cycles, and the APB reset for
-at least 4 ``apb_clk`` cycles.
-Either can be asserted alone. The interface document gives what each does.
+at least 4 ``apb_clk`` cycles. Either can be asserted alone. The interface
+document gives what each does.
+
+Routing over the block
+----------------------
+
+The chip routes no wire across the block. The abstract obstructs the whole die
+on every layer from M1 to M9: the block's signal wires fill M1 to M7, and its
+power straps fill M8 and M9. Signals reach the block only at its edge pins, on
+M4 and M5 with ``clk`` on M7, and the chip's supply joins the block's pins on
+the M9 straps from the bumps above. Nets between the four copies go around
+them. Note that the obstruction also covers the pin shapes themselves, and we
+have not checked whether a chip router reaches a pin under an obstruction on
+the same layer.
 
 Power
 -----
 
-The block's grid has straps on M8 and M9 that carry power only, so the chip's
-signal routing over the block is limited to M7 and below, and the chip must not
-route signals on M8 or M9 over it. Power enters through the controller's bump
-array, which has each rail's bumps on a 50 um grid landing on the M9 straps as
-16 um pads. The block's static IR-drop analysis feeds the grid at those landing
-points only, and its limit of 3% per rail is the block's share. The chip's own
-drop from the bumps down adds to it. Each SRAM is counted at 3 mW.
+The block draws 113.6 mW at TT (0.7 V) on the testbench's workload run at the
+signed-off period, so each rail carries about 162 mA. The standard cells take
+28.6 mW of it, 8.7 mW of that in the clock network. The SRAMs take 31.0 mW by
+their Liberty power at the workload's activity, and the sign-off command adds
+the specification's 3 mW per SRAM for the IR analysis on top, another 54.0 mW.
+The SRAM figures rest on typical-only views and are estimates.
+
+Power enters through the controller's bump array, each rail's bumps on a 50 um
+grid landing on the block's M9 straps as 16 um pads: 28 landings of ``VDD`` and
+24 of ``VSS`` over the block, five points on the strap under each pad, which
+the sign-off configuration lists as its power sources. Fed at those points, the
+static IR drop is 1.75% (12.2 mV) on ``VDD`` and 2.11% (14.8 mV) on ``VSS``, within the limit
+of 3% per rail that is the block's share of the chip's budget. The chip's own
+drop from the bumps down adds to it.
 
 Scan
 ----
 
-There are ten chains. Chains 0 to 8 are clocked by ``clk`` and chain 9 by
-``apb_clk``, so no lockup latch is needed inside the block. Shift runs at 100 MHz
-with ``scan_en`` high. ``SDFHx1`` inverts from SI to QN, so the chains invert
-along their length. The chain lengths and order are written by the flow next to
-the netlist.
+There are ten chains, which ``memtable_engine_scan_chains.txt`` lists flop by
+flop. Chains 0 to 8 are clocked by ``clk`` and chain 9 by ``apb_clk``, so no
+lockup latch is needed inside the block. Shift runs at 100 MHz with ``scan_en``
+high, which also holds every clock gate open. ``SDFHx1`` inverts from SI to QN
+and each flop's QN drives the next SI, so the data inverts at every flop, and a
+chain of odd length delivers its input inverted at ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - At ``scan_out``
+   * - 0, 2, 5, 8
+     - ``clk``
+     - 2,154
+     - as shifted in
+   * - 1, 3, 4, 6, 7
+     - ``clk``
+     - 2,153
+     - inverted
+   * - 9
+     - ``apb_clk``
+     - 82
+     - as shifted in
+
+The scan shift simulation of the routed netlist (``make scan-shift``) shifts a
+pattern through every chain and passed in run 09. No ATPG was run,
+so there are no test patterns and no fault coverage figure.

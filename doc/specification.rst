@@ -495,7 +495,24 @@ in their own documents, which give the pipeline, the put protocol and the
 assertions in the RTL.
 
 The project's own checks cover what the sign-off command does not measure: the
-clock report from the routed database (``make clock-report``), the area,
-hold-buffer and threshold-voltage check (``scripts/check_area``), the floorplan
-and scan check (``scripts/check_floorplan``), the four-state reset check
-(``make xcheck``) and the scan shift simulation through every chain.
+clock report on the sign-off parasitics of the routed layout (``make
+clock-report``), the area, hold-buffer and threshold-voltage check
+(``scripts/check_area``), the floorplan, outline and scan check
+(``scripts/check_floorplan``), the four-state reset check (``make xcheck``),
+the reset checks bound into the RTL (``make reset-checks``), the scan shift
+simulation through every chain, and the checks of the timing models and the
+abstract against the layout (``scripts/check_timing_model``,
+``scripts/check_abstract``).
+
+Layout closure
+--------------
+
+The flow's repairs work on estimates. After fill, the sign-off command extracts
+the filled layout, and the ECO stage (``flow/eco.tcl``) reads its SS and FF
+parasitics, repairs slew, capacitance, setup and hold to a 10 ps margin, places
+only the new and resized cells, routes again every net whose pins changed and
+fills once more. The flow's own extraction sets the kit's via resistance on the
+cut layers, as the sign-off command's does, and gives the routed report of each
+mode. The routed reports and the hand-off views take the inputs of a gate that
+carry one signal one by one, as the sign-off timer does; the optimizing stages
+time them as switching together, which is a few ps more pessimistic.
