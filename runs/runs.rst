@@ -82,3 +82,11 @@ block. Area is the cell area without taps, fillers and macros.
      - 0
      - 0
      - 14,127
+   * - `09 <09_release.rst>`_
+     - sign-off with the release bars, FAIL (faults)
+     - +73.0
+     - 0
+     - +18.0
+     - 1 edge
+     - 0
+     - 14,172
