@@ -388,9 +388,8 @@ Project checks
 Not done or not checked
 -----------------------
 
-- The release run of commit 0b6280e, with the views built first, had not ended
-  when this record was written; no run has yet ended SIGNOFF PASS with the
-  release bars.
+- The release run of commit 0b6280e, with the views built first, is run 10,
+  which ended SIGNOFF PASS.
 - No ATPG was run, and the scan shift simulation has no delays.
 - The abstract's obstruction covers the pin shapes, and no chip router was run
   against it.

@@ -90,3 +90,11 @@ block. Area is the cell area without taps, fillers and macros.
      - 1 edge
      - 0
      - 14,172
+   * - `10 <10_release.rst>`_
+     - sign-off with the release bars, PASS
+     - +73.0
+     - 0
+     - +18.0
+     - 1 edge
+     - 0
+     - 14,172
