@@ -5,7 +5,8 @@ The memtable engine is delivered as one flat hard block. The controller carries
 four copies, one per key-space shard. This page lists what the chip needs to
 know to place, connect, time, power and test each copy. The port contract is in
 the interface document, and the design in the specification. The figures below
-come from the release candidate, run 09 in the run records.
+come from run 09 in the run records, whose layout release 1.0 (run 10)
+repeats.
 
 Views
 -----
