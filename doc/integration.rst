@@ -70,10 +70,13 @@ the check at ``cmd_valid``.
 ``scripts/check_abstract`` holds the LEF to the routed DEF and the floorplan.
 The size must equal the die, and every pin must have the DEF's name, direction,
 rectangle and layer on the edge that the floorplan gives it. The obstructions
-must cover the core on M1 to M7, except near a pin on the same layer, and the
-supply pins must lie on the M9 straps. All 15 items pass on the release views.
-Copies with a wider size, with ``cmd_valid`` moved to M6 and with a 10 um gap
-in the M3 obstruction each failed it.
+must cover the core on M1 to M7, and the supply pins must lie on the M9 straps.
+The check would accept an opening in the obstruction within one core margin
+(2.16 um) of a pin on the same layer, but it asks for none, and the release
+abstract has none: its obstruction is one rectangle over the whole die on every
+layer, pins included (see Routing over the block). All 15 items pass on the
+release views. Copies with a wider size, with ``cmd_valid`` moved to M6 and
+with a 10 um gap in the M3 obstruction each failed it.
 
 Clocks
 ------
@@ -224,13 +227,57 @@ Routing over the block
 ----------------------
 
 The chip routes no wire across the block. The abstract obstructs the whole die
-on every layer from M1 to M9: the block's signal wires fill M1 to M7, and its
-power straps fill M8 and M9. Signals reach the block only at its edge pins, on
-M4 and M5 with ``clk`` on M7, and the chip's supply joins the block's pins on
-the M9 straps from the bumps above. Nets between the four copies go around
-them. Note that the obstruction also covers the pin shapes themselves, and we
-have not checked whether a chip router reaches a pin under an obstruction on
-the same layer.
+on every layer from M1 to M9, the pin shapes included: the block's signal wires
+fill M1 to M7, and its power straps fill M8 and M9. Signals reach the block
+only at its edge pins, on M4 and M5 with ``clk`` on M7, and the chip's supply
+joins the block's pins on the M9 straps from the bumps above. Nets between the
+four copies go around them.
+
+Each signal pin is a stub 0.084 um deep at the die edge, on every other track of
+its layer (0.096 um apart). The router reaches it along its own track from
+outside the block and ends its wire on the stub, so the obstruction needs no
+opening. ``make pin-access`` shows this on a trial top of four copies in a row,
+with one net from the top's die edge to each of the 753 signal pins of the
+second copy. The channel between two copies carries the 259 ``flush_*`` nets
+of the west copy and the 388 ``cmd_*`` and ``rsp_*`` nets of the east one, 647
+in all, which run along it on M3, M5 and M7. Those layers give 64 tracks per
+um, and at every other track 32, so the channel is 20 um wide (20.016 um, which
+keeps every copy's pins on the top's M5 and M7 tracks). The router used M2 to
+M7. The trial top routes only one copy, which loads each channel to at most 388
+nets.
+
+.. list-table:: Trial top on the release abstract
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Access points
+     - 9,028 over the four copies, no pin without one
+   * - Violations after detailed routing
+     - 0, and 0 in the rule check of the routed top
+   * - Nets
+     - 753 of 753 join their top pin to the block's pin
+   * - Top wires inside a copy beyond their own pin
+     - none
+   * - Kit's KLayout deck on the merged GDS, bands 2 um either side of the
+       copy's edges along its pins
+     - no marker that reaches the copy's outline
+
+In the merged GDS the top's wires add 127 markers of the kit's KLayout deck,
+all in the channels: 125 of V5.M6.AUX.2 at the kit's M5 to M6 vias, and 2 of
+M5.S.5 where two neighbouring ``flush_tdata`` nets step onto adjacent M5
+tracks 0.12 um east of the block with a 23 nm parallel run (44 nm is the
+least). The router does not know these rules. The block's own wires raise the
+same kinds in the same bands (20, 2 and 16 of M4.S.5) although it passed the
+sign-off DRC, so we read them as the deck being stricter than sign-off. A chip
+that signs off with this deck must keep its own wires clear of them. The
+deck checks widths, spacings, areas and enclosures, so the "inside a copy"
+check above is what rules out a short between the top's wires and the block's.
+
+A copy of the abstract with ``cmd_valid`` moved 2 um into the block, under the
+obstruction, failed ``make pin-access`` with no access point for that pin.
+OpenROAD's own pin access also found access from outside for every pin of the
+release abstract. No other chip router was tried.
 
 Power
 -----
