@@ -145,20 +145,29 @@ clock-estimate: final
 check-area: final
 	FLOW_BUILD=$(BUILD) scripts/check_area
 
-# The views, the whole sign-off and the project's own checks, after every stage is built again where its inputs
-# changed. The views come first, since the sign-off's planted scan fault runs on the views' netlist. Each check
-# runs whatever the others find.
-signoff: gds
+# Release 1.1 (eco/release.mk): release 1.0's base rebuilt and held to its reference, the ECO, the views, the
+# whole sign-off of the 1.1 configuration and the project's own checks on the ECO's layout. The views come first,
+# since the sign-off's planted scan fault runs on the views' netlist. Each check runs whatever the others find.
+# Release 1.0's own sign-off is make signoff-1.0.
+ECO_CHECK_BUILD = FLOW_BUILD=$(ECO) FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def
+signoff: eco-gds
 	@status=0; \
-	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) reset-checks || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	FLOW_BUILD=$(BUILD) scripts/check_floorplan || status=1; \
-	FLOW_BUILD=$(BUILD) scripts/check_area || status=1; \
-	FLOW_BUILD=$(BUILD) scripts/check_timing_model || status=1; \
-	FLOW_BUILD=$(BUILD) scripts/check_abstract || status=1; \
+	$(MAKE) eco-views || status=1; \
+	signoff run $(ECO_SIGNOFF) -D build=$(ECO) --out $(ECO)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) eco-clock-change || status=1; \
+	$(MAKE) xcheck RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" \
+	    || status=1; \
+	$(MAKE) reset-checks RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" \
+	    BENCH="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["bench"]["files"]))')" \
+	    || status=1; \
+	$(MAKE) scan-shift BUILD=$(ECO) VIEWS=$(ECO_VIEWS) || status=1; \
+	$(ECO_CHECK_BUILD) PLACED_DEF=$(ECO)/6_final.def scripts/check_floorplan || status=1; \
+	$(ECO_CHECK_BUILD) ROUTED_DEF=$(ECO)/6_final.def scripts/check_area || status=1; \
+	FLOW_BUILD=$(ECO) scripts/check_timing_model || status=1; \
+	FLOW_BUILD=$(ECO) scripts/check_abstract || status=1; \
+	$(MAKE) pin-access PIN_ACCESS_LEF=$(ECO_VIEWS)/$(DESIGN).lef PIN_ACCESS_GDS=$(ECO_VIEWS)/$(DESIGN).gds \
+	    PIN_ACCESS_BUILD=$(ECO)/pin_access || status=1; \
 	exit $$status
 
 # Power sources of the sign-off configuration, from the routed grid
@@ -199,6 +208,8 @@ tools:
 
 ci: tools
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff_1_1
 	$(MAKE) xcheck
 	$(MAKE) reset-checks
 	$(MAKE) place
@@ -246,3 +257,6 @@ doc/layout.png: $(BUILD)/6_final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_ROUTES=1 IMAGE_RESOLUTION=0.55 IMAGE_FILE=$@ \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/readme_image.log 2>&1
 
+
+include eco/release.mk
+include eco/pin_access.mk
