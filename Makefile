@@ -118,7 +118,8 @@ parasitics: final
 VIEWS := $(BUILD)/views
 views: gds parasitics
 	@mkdir -p $(VIEWS)
-	FLOW_BUILD=$(BUILD) PARASITICS=$(FINAL_PARASITICS)/parasitics scripts/clock_report
+	FLOW_BUILD=$(BUILD) PARASITICS=$(FINAL_PARASITICS)/parasitics SINK_LATENCIES=$(BUILD)/reports/sink_latencies.txt \
+	    scripts/clock_report
 	@grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/timing_model.sdc
 	@for corner in ss tt ff; do \
 	    VIEW_CORNER=$$corner VIEW_PARASITICS=$(FINAL_PARASITICS)/parasitics $(STAGE) 7_views_$$corner \
@@ -156,6 +157,7 @@ signoff: eco-gds
 	signoff run $(ECO_SIGNOFF) -D build=$(ECO) --out $(ECO)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) eco-clock-change || status=1; \
+	$(MAKE) eco-view-change || status=1; \
 	$(MAKE) xcheck RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" \
 	    || status=1; \
 	$(MAKE) reset-checks RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" \

@@ -114,3 +114,49 @@ the same treatment and a new row.
        the integration notes state the rule.
      - Bench run ``rotation``, whose sink holds the last beat and checks gets
        around the handshake.
+
+Release 1.1 adds the ``FILL`` register by ECO and seeds spare cells. The
+findings of the release 1.0 review that bear on its views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The integration notes said that the abstract's obstruction covers the
+       pin shapes and that no chip router was tried, while the abstract check
+       was described as leaving the obstruction open near each pin. A chip
+       whose router cannot reach a pin under the obstruction cannot connect
+       the block.
+     - high
+     - A trial top of four copies 20 um apart is routed to every signal pin of
+       one copy. The router reaches each pin from outside along its own track,
+       so no opening is needed, and the notes and the check's description now
+       agree.
+     - ``make pin-access`` on the 1.0 views (run 11) and on the 1.1 views in
+       the release run of 1.1 (run 12).
+   * - R11
+     - The README's targets table for release 1.0 gave the figures of run 09
+       and said that run 10 gave equal ones, so a reader could not see the
+       released run's own figures.
+     - low
+     - The table of each release comes from that release's own run.
+     - Run 12 and the README's table for release 1.1.
+   * - R12
+     - The integration notes did not say what changes for the chip from one
+       release to the next, so an integrator had to compare views to learn
+       which arcs moved.
+     - medium
+     - The notes list the views that changed from 1.0 to 1.1, the arcs and
+       latencies that moved and by how much, and what did not move.
+     - Integration notes, section Release 1.1; run 12.
+   * - R13
+     - The findings of the 1.0 review were not in this table.
+     - low
+     - They are rows R10 to R13.
+     - This table.

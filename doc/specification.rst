@@ -516,3 +516,105 @@ cut layers, as the sign-off command's does, and gives the routed report of each
 mode. The routed reports and the hand-off views take the inputs of a gate that
 carry one signal one by one, as the sign-off timer does; the optimizing stages
 time them as switching together, which is a few ps more pessimistic.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``FILL`` at 0x024, which the controller
+reads to stagger the four engines' flushes with ``FLUSH_PAUSE``. It returns the
+bank manager's count of nodes given out in the active bank, which already
+exists as a register, so the change adds logic to the read path of the register
+map and no flip-flop. A new flop would be a new clock sink and would change the
+frozen clock tree. The interface document of the patched sources states what
+``FILL`` reads across a rotation, while puts wait for an empty bank and after a
+``SEQUENCE_HIGH`` load.
+
+The change is made by ECO on release 1.0's routed database, so the chip keeps
+the block's outline, pins, placement and clock tree. The 1.0 RTL, bench, flow
+and sign-off configuration stay as they are, and ``make signoff`` rebuilds the
+1.0 base before it applies 1.1. The RTL, interface and bench changes are patches
+in ``eco/`` that make applies to a copy of the sources in ``build/eco/source``.
+The rebuilt base's DEF must equal the checksum recorded for release 1.0, and the
+tools must have the versions that built it, or the build stops and names what
+differs.
+
+The ECO stages work in ``build/eco`` and only read ``build/flow``:
+
+#. The patched RTL is synthesized with release 1.0's script and settings.
+#. The equivalence checker pairs the registers of the base's routed netlist
+   with those of the new synthesis by name and lists the register inputs whose
+   logic differs. For ``FILL`` these are the inputs of the APB bridge's
+   ``response_read_data[8:0]`` and ``response_error``.
+#. ``eco/logic_difference.py`` copies the new synthesis's cone of each such
+   input into the base, down to nets that the base already has. Both netlists
+   are simulated on the same random values of the registers, macros and ports,
+   and a net of the base whose values match is reused only after a SAT proof
+   that it computes the same function over every value of those cuts. A random
+   simulation alone would reuse the old read data, which differs only at one
+   address in 1,024. On the ``FILL`` change this gave 51 cells, 195 reused nets,
+   and 12 nets that matched in simulation and were proved different.
+#. The new cells start at the centre of the base cells on their nets, the spare
+   groups at their tiles, and the detailed placer legalizes them with every base
+   cell locked, keeping them out of row intervals within 0.4 um of a clock wire
+   on M1 to M3. A cell that the change leaves unloaded stays in place.
+#. The nets whose pins changed are routed in a scratch design in which every
+   net of the clock network is held as special wiring, because the detailed
+   router moves other nets' wires to make way for new pins and moved three
+   clock nets when it could. The routed signal nets are spliced back into the
+   ECO's DEF, the rows are filled and the result is the final database. A net
+   that only gained pins keeps its wire and gets new branches; a net that lost
+   a pin is routed again.
+#. The wiring of every net is compared with the base's, which fails on any
+   clock net that changed, and the ECO's final netlist is proved equal to the
+   new synthesis at every register input.
+
+The routed timing of the ECO's layout met the flow's margins at SS and FF, so no
+timing repair was run. A repair, if needed, would read the sign-off command's
+parasitics of the ECO's layout and keep every base cell under ``dont_touch``.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 has no spare cells, so 1.1 seeds them for later metal-only changes.
+A group holds the combinational cells that such changes use most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - inversion, and the select inverter of a multiplexer
+   * - ``BUFx2``
+     - 1
+     - a buffer or delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or logic
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with one of the inverters, since the kit has no
+       multiplexer cell
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the tie of the group's inputs, and a constant for a change
+
+A group takes 1.02 um² (3.78 um of one row). All its inputs are tied low
+through its ``TIELOx1`` and its outputs are left open, so a later change cuts
+the tie and routes in metal. The core is cut into 20 um tiles, and a tile gets
+one group for each 36 um² of standard-cell area in the west strip (the command,
+register and APB logic) and the east strip (the flush unit), and one for each
+72 um² over the SRAM columns, where the logic is the banks' regular datapath.
+On release 1.0's placement this gives 214 groups, 218.4 um² or 1.5% of the
+14,172 um² of cell area (``eco/settings.tcl``).
+
+This release has no spare flip-flops, since each would be a new clock sink. A
+later change that needs a flop gets one by a base-layer ECO: a scan flop is
+placed in a free site next to a register of the same clock gate, joined to that
+register's leaf net, and the clock report is compared sink by sink as for 1.1,
+which shows how far the extra load moved the other sinks of that leaf.

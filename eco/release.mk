@@ -7,7 +7,6 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SIGNOFF := signoff/$(DESIGN)_1_1.toml
 ECO_VIEWS := $(ECO)/views
 ECO_SIGNOFF_PARASITICS := $(ECO)/signoff_parasitics
-BASE_PARASITICS := $(BUILD)/signoff_parasitics
 TECH_LEF = $(firstword $(shell tclsh flow/lefs.tcl))
 ECO_STAGE = FLOW_BUILD=$(ECO) FLOW_THREADS=$(THREADS) FLOW_FATAL=$(FATAL_MESSAGES) FLOW_HOOKS=$(LAYOUT_HOOKS) \
     FLOW_VERSIONS="$(TOOL_VERSIONS)" ECO_BASE=$(BUILD) flow/run_stage
@@ -15,7 +14,7 @@ ECO_RTL = $(filter-out %/models/%,$(shell python3 -c 'import json; print(" ".joi
 SLOW_LIBS = $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
 
 .PHONY: eco-source eco-base eco-synth eco-difference eco-cells eco-route eco-final eco-gds eco-parasitics \
-    eco-views eco-equivalence eco-clock-change signoff-1.0
+    eco-views eco-equivalence eco-clock-change eco-view-change signoff-1.0
 
 # Patched copy of the sources: RTL, bench and documents, with design.json naming the copy
 eco-source: $(ECO_SOURCE)/design.json
@@ -90,8 +89,11 @@ eco-parasitics: eco-final
 # Hand-off views of release 1.1 from the ECO's final database. A failing clock report stops them.
 eco-views: eco-gds eco-parasitics
 	@mkdir -p $(ECO_VIEWS)
-	FLOW_BUILD=$(ECO) PARASITICS=$(ECO_SIGNOFF_PARASITICS)/parasitics SINK_LATENCIES=$(ECO)/reports/sink_latencies.txt \
-	    scripts/clock_report
+	@PARASITICS=$(ECO_SIGNOFF_PARASITICS)/parasitics SINK_LATENCIES=$(ECO)/reports/sink_latencies.txt \
+	    $(ECO_STAGE) 7_clock_report "$(ECO)/6_final.def $(ECO_SIGNOFF_PARASITICS)/parasitics/SS.spef \
+	    $(ECO_SIGNOFF_PARASITICS)/parasitics/TT.spef $(ECO_SIGNOFF_PARASITICS)/parasitics/FF.spef scripts/clock_report" \
+	    "$(ECO)/reports/clock_report.txt $(ECO)/reports/sink_latencies.txt" scripts/clock_report
+	@sed -n '/^clock /,/^$$/p' $(ECO)/reports/clock_report.txt
 	@grep -v set_driving_cell constraints/func.sdc > $(ECO_VIEWS)/timing_model.sdc
 	@for corner in ss tt ff; do \
 	    VIEW_CORNER=$$corner VIEW_PARASITICS=$(ECO_SIGNOFF_PARASITICS)/parasitics $(ECO_STAGE) 7_views_$$corner \
@@ -113,15 +115,18 @@ eco-equivalence: eco-views
 	@test ! -s $(ECO)/reports/eco_equivalence.txt || { echo "ECO EQUIVALENCE FAIL"; exit 1; }
 	@echo "ECO EQUIVALENCE PASS"
 
-# Latency of every clock sink at SS and FF on sign-off's parasitics, release 1.1 against release 1.0
-eco-clock-change: eco-views
-	@$(STAGE) 6_parasitics "$(BUILD)/6_final.def $(SIGNOFF)" \
-	    "$(BASE_PARASITICS)/parasitics/SS.spef $(BASE_PARASITICS)/parasitics/TT.spef $(BASE_PARASITICS)/parasitics/FF.spef" \
-	    signoff run $(SIGNOFF) --only parasitics -D build=$(BUILD) --out $(BASE_PARASITICS) -j 4
-	FLOW_BUILD=$(BUILD) PARASITICS=$(BASE_PARASITICS)/parasitics SINK_LATENCIES=$(ECO)/reports/base_sink_latencies.txt \
-	    CLOCK_REPORT=$(ECO)/reports/base_clock_report.txt scripts/clock_report
-	python3 eco/compare_latency.py $(ECO)/reports/base_sink_latencies.txt $(ECO)/reports/sink_latencies.txt \
+# Latency of every clock sink at SS and FF on sign-off's parasitics, release 1.1 against release 1.0, whose views
+# write their sinks' latencies
+eco-clock-change: eco-views views
+	python3 eco/compare_latency.py $(BUILD)/reports/sink_latencies.txt $(ECO)/reports/sink_latencies.txt \
 	    $(ECO)/reports/clock_change.txt
+
+# Arcs of the timing models, release 1.1 against release 1.0's views built from the base
+eco-view-change: eco-views views
+	@for corner in ss tt ff; do \
+	    python3 eco/compare_views.py $(VIEWS)/$(DESIGN)_$$corner.lib $(ECO_VIEWS)/$(DESIGN)_$$corner.lib \
+	        $(ECO)/reports/view_change_$$corner.txt || exit 1; \
+	done
 
 # Release 1.0's sign-off, as it was released
 signoff-1.0: gds
@@ -129,3 +134,7 @@ signoff-1.0: gds
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# Picture of the spare groups and the FILL logic for the documents
+doc/spares.png: $(ECO)/6_final.def eco/spares_image.py
+	python3 eco/spares_image.py $(ECO)/6_final.def $@ $$(tclsh flow/lefs.tcl)
