@@ -9,5 +9,5 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 check_supplies
-write_db $build/6_2_route.odb
-write_def $build/6_2_route.def
+write_db $build/6_final.odb
+write_def $build/6_final.def
