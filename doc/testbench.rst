@@ -472,6 +472,114 @@ unknown at any clock edge from the last reset cycle on, or if the two
 responses and the APB completion do not arrive. It passed on the RTL, and
 failed as intended on a copy whose response valid register had lost its reset.
 
+Release 1.1: the FILL register
+------------------------------
+
+Release 1.1 adds the read-only register ``FILL`` (interface document of the
+patched sources, register map). The bench's change is the patch
+``eco/fill_register_bench.patch``, which make applies with the RTL patch to the
+copy in ``build/eco/source``; the 1.0 bench in ``tb/`` stays as it was.
+
+- The reference model predicts ``FILL`` as a set of values, since the interface
+  lets it lag the accepted puts and deletes by the command in the engine's input
+  register and lets a read return the count of any ``clk`` cycle between the
+  start of the access and ``apb_pready``. Every ``clk`` cycle of an access adds
+  the values that the model allows in that cycle, and the read must give one of
+  them with bits [31:9] at 0 and no error. Until a filling gives out its first
+  node, the model still allows the filling before it: 511 until it froze, 0 from
+  then on.
+- The existing runs read ``FILL`` where it changes; no run was added. The
+  ``last_nodes``, ``rotation``, ``full`` and ``stalls`` runs read it over and over
+  (every 20 cycles) from a thread of their own while bank fillings complete,
+  freeze and rotate, and fail if no read showed 511 where the last nodes were
+  given out. The ``full`` run reads it while a put waits for an empty bank and
+  after that put is answered. The ``apb`` run reads its reset value, reads it
+  with ``apb_paddr[1:0]`` set, writes it twice (with and without entries in the
+  bank) and expects ``apb_pslverr`` and no change, and reads it around
+  ``SEQUENCE_HIGH`` loads, the refused load and the carry. The reset runs read
+  it before and after each reset and expect the reset's error response during
+  the core reset.
+- The unlisted-address check reads and writes eight addresses. In 1.0 they
+  began at 0x024; in 1.1, 0x024 is ``FILL`` and the list takes 0x034, the next
+  free address after 0x030, in its place.
+
+Each run prints its count of ``FILL`` reads. In the sign-off command's bench
+check of the patched copy (``signoff run signoff/memtable_engine_1_1.toml --only
+bench,coverage,mutants``, commit 6b5fe06, output in
+``build/signoff_1_1_bench``), with all 16 items passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``FILL`` reads
+     - at 511
+     - at 0 after a bank filled
+   * - ``rotation``
+     - 1,012
+     - 8
+     - 27
+   * - ``stalls``
+     - 376
+     - 2
+     - 0
+   * - ``full``
+     - 77
+     - 0
+     - 2
+   * - ``last_nodes``
+     - 17
+     - 4
+     - 6
+   * - ``random``
+     - 11
+     - 0
+     - 0
+   * - ``apb``
+     - 10
+     - 0
+     - 0
+   * - ``core_reset``
+     - 7
+     - 0
+     - 0
+   * - ``resets``
+     - 6
+     - 0
+     - 0
+   * - ``workload``, ``ordering``, ``gap``, ``apb_reset``
+     - 0
+     - 0
+     - 0
+
+The same run's coverage check reached 100% of lines (1,018 of 1,018) and
+99.75% of branches (405 of 406, the same ``flush_unit`` branch as in 1.0), and
+the mutants check caught 28 of 30 mutants over all modules (one more proved
+equivalent and replaced) and 18 of 20 in control logic, against bars of 85% and
+70%. The survivors over the two draws are mutants 13, 21, 94 and 102, the same
+as in 1.0 (see Coverage and mutants). ``make reset-checks`` on the patched copy
+passed all twelve runs in a development build; the release run of 1.1 runs it
+again.
+
+Seen to fail: the patched bench on the 1.0 RTL failed 9 of its 12 runs in a
+development build, each at a read of ``FILL`` (0x024 answers with an error in
+1.0); and the 1.0 bench on the 1.1 RTL failed its unlisted-address check at
+0x024.
+
+Weaknesses of these checks:
+
+- No mutant of either draw fell in the ``FILL`` read path (the mutants list of
+  the run above has none in the APB bridge's ``FILL`` case or in the bank
+  manager's count output), so its catch rate is not measured by mutants. The
+  ``apb`` run fails on a wrong read value or a missing error, as the runs on the
+  1.0 RTL showed.
+- Before the model has seen the first node of a new filling, it allows both 511
+  and 0 for the filling before it, so a ``FILL`` that returned to 0 late, or
+  early, by up to that point is not caught.
+- A read's window of allowed values can span up to one ``apb_clk`` period more
+  than the access itself, since the window opens when the bench starts the
+  access.
+
 Not checked
 -----------
 
