@@ -613,6 +613,17 @@ register and APB logic) and the east strip (the flush unit), and one for each
 On release 1.0's placement this gives 214 groups, 218.4 um² or 1.5% of the
 14,172 um² of cell area (``eco/settings.tcl``).
 
+.. image:: spares.png
+   :width: 640
+   :alt: The ECO's layout from above: SRAMs dark grey, standard cells light
+         grey, the spare groups in blue in a 20 um grid that is denser in the
+         west strip, and the 51 cells of the FILL change in red near the APB
+         bridge on the west edge
+
+The picture is written by ``make doc/spares.png`` from the ECO's final DEF
+(``eco/spares_image.py``): spare cells in blue, the cells of the ``FILL`` change
+in red.
+
 This release has no spare flip-flops, since each would be a new clock sink. A
 later change that needs a flop gets one by a base-layer ECO: a scan flop is
 placed in a free site next to a register of the same clock gate, joined to that

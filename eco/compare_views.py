@@ -4,7 +4,8 @@
 Every pin's timing groups are paired by related pin, timing type and order, and each table by name. The model
 writer picks each table's load index from the pin, so the new table is interpolated at the old table's index
 points inside its own range. The report gives, for each kind of arc, the largest change and where it lies, and the
-count of arcs that moved by more than 0.5 ps. A pin, arc or table that one model lacks fails the comparison."""
+count of arcs that moved by more than 0.5 ps, then each of those arcs with its change, signed (positive: later or
+larger in the new model). A pin, arc or table that one model lacks fails the comparison."""
 import re
 import sys
 from collections import defaultdict
@@ -70,19 +71,21 @@ def lookup(axes, values, point):
 
 
 def difference(old_table, new_table):
-    """Largest change of the new table against the old at the old index points inside the new range."""
+    """Largest change of the new table against the old at the old index points inside the new range, signed."""
     old_axes, old_values = old_table
     new_axes, new_values = new_table
     if len(old_axes) != len(new_axes) or not old_values or not new_values:
         return float("inf")
     if not old_axes:
-        return abs(old_values[0] - new_values[0])
+        return new_values[0] - old_values[0]
     largest = 0.0
     grids = [[value for value in old_axis if new_axis[0] <= value <= new_axis[-1]] or [new_axis[0]]
              for old_axis, new_axis in zip(old_axes, new_axes)]
     points = [(x,) for x in grids[0]] if len(grids) == 1 else [(x, y) for x in grids[0] for y in grids[1]]
     for point in points:
-        largest = max(largest, abs(lookup(old_axes, old_values, point) - lookup(new_axes, new_values, point)))
+        change = lookup(new_axes, new_values, point) - lookup(old_axes, old_values, point)
+        if abs(change) > abs(largest):
+            largest = change
     return largest
 
 
@@ -92,22 +95,28 @@ new = arcs(new_path)
 missing = sorted(set(old) ^ set(new))
 largest = defaultdict(lambda: (0.0, None))
 moved = defaultdict(int)
+moved_arcs = []
 for key in sorted(set(old) & set(new)):
     change = 0.0
-    for table in set(old[key]) | set(new[key]):
+    for table in sorted(set(old[key]) | set(new[key])):
         if table not in old[key] or table not in new[key]:
             missing.append(key + (table,))
             continue
-        change = max(change, difference(old[key][table], new[key][table]))
+        table_change = difference(old[key][table], new[key][table])
+        if abs(table_change) > abs(change):
+            change = table_change
     kind = key[1]
-    if change > largest[kind][0]:
+    if abs(change) > abs(largest[kind][0]):
         largest[kind] = (change, key)
-    if change > LIMIT:
+    if abs(change) > LIMIT:
         moved[kind] += 1
+        moved_arcs.append((kind, key[0], key[2], change))
 lines = [f"{old_path} against {new_path}: {len(set(old) & set(new))} arcs compared"]
 for kind, (change, key) in sorted(largest.items()):
     where = f"{key[0]} from {key[2]}" if key else "-"
-    lines.append(f"{kind:28s} largest change {change:7.2f} ({where}), {moved[kind]} arcs above {LIMIT}")
+    lines.append(f"{kind:28s} largest change {change:+7.2f} ({where}), {moved[kind]} arcs above {LIMIT}")
+lines += [f"  {kind:26s} {pin} from {related}: {change:+.2f}" for kind, pin, related, change in
+          sorted(moved_arcs, key=lambda arc: (arc[0], -abs(arc[3])))]
 lines += [f"MISSING {' '.join(map(str, key))}" for key in missing[:20]]
 with open(report_path, "w") as out:
     out.write("\n".join(lines) + "\n")

@@ -14,7 +14,7 @@ ECO_RTL = $(filter-out %/models/%,$(shell python3 -c 'import json; print(" ".joi
 SLOW_LIBS = $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
 
 .PHONY: eco-source eco-base eco-synth eco-difference eco-cells eco-route eco-final eco-gds eco-parasitics \
-    eco-views eco-equivalence eco-clock-change eco-view-change signoff-1.0
+    eco-views eco-equivalence eco-clock-change eco-clock-trace eco-view-change signoff-1.0
 
 # Patched copy of the sources: RTL, bench and documents, with design.json naming the copy
 eco-source: $(ECO_SOURCE)/design.json
@@ -120,6 +120,17 @@ eco-equivalence: eco-views
 eco-clock-change: eco-views views
 	python3 eco/compare_latency.py $(BUILD)/reports/sink_latencies.txt $(ECO)/reports/sink_latencies.txt \
 	    $(ECO)/reports/clock_change.txt
+
+# Cause of the sink-latency changes: the clock nets whose capacitance changed in sign-off's extraction at SS and FF,
+# neighbour by neighbour, with the nets that the ECO changed marked
+eco-clock-trace: eco-views views
+	@for corner in ss ff; do \
+	    upper=$$(echo $$corner | tr a-z A-Z); \
+	    python3 eco/trace_coupling.py --sinks $(BUILD)/reports/sink_latencies.txt $(ECO)/reports/sink_latencies.txt \
+	        $(ECO)/6_final.def $$corner $(FINAL_PARASITICS)/parasitics/$$upper.spef \
+	        $(ECO_SIGNOFF_PARASITICS)/parasitics/$$upper.spef $(ECO)/6_1_changed_nets.txt \
+	        $(ECO)/reports/clock_trace_$$corner.txt || exit 1; \
+	done
 
 # Arcs of the timing models, release 1.1 against release 1.0's views built from the base
 eco-view-change: eco-views views
