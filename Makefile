@@ -147,9 +147,10 @@ check-area: final
 	FLOW_BUILD=$(BUILD) scripts/check_area
 
 # Release 1.1 (eco/release.mk): release 1.0's base rebuilt and held to its reference, the ECO, the views of both
-# releases side by side, the project's own checks on the ECO's layout, then the whole sign-off of the 1.1
-# configuration. The views come before the sign-off, since its planted scan fault runs on the views' netlist.
-# Each check runs whatever the others find.
+# releases side by side, then the whole sign-off of the 1.1 configuration in the background while the project's
+# own checks run on the ECO's layout. The views and the make targets that copy files into them come before the
+# sign-off, since its planted scan fault reads the views' netlist and the scan chains. Each check runs whatever the
+# others find; the sign-off's output follows the checks'.
 # Release 1.0's own sign-off is make signoff-1.0.
 ECO_CHECK_BUILD = FLOW_BUILD=$(ECO) FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def
 ECO_FILES = python3 -c 'import json, sys; d = json.load(open("$(ECO_SOURCE)/design.json")); print(" ".join(d["files"] if sys.argv[1] == "rtl" else d["bench"]["files"]))'
@@ -159,11 +160,11 @@ signoff: eco-gds
 	    $(MAKE) reset-checks RTL="$$($(ECO_FILES) rtl)" BENCH="$$($(ECO_FILES) bench)"; } > $(ECO)/reports/rtl_checks.log 2>&1 & \
 	rtl_checks=$$!; \
 	$(MAKE) -j 2 eco-views views || status=1; \
-	wait $$rtl_checks || status=1; \
-	grep -h "XCHECK\|reset checks\|RESET CHECK" $(ECO)/reports/rtl_checks.log; \
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) eco-clock-change || status=1; \
 	$(MAKE) eco-view-change || status=1; \
+	signoff run $(ECO_SIGNOFF) -D build=$(ECO) --out $(ECO)/signoff -j 4 $(SIGNOFF_FLAGS) > $(ECO)/reports/signoff.log 2>&1 & \
+	signoff_run=$$!; \
 	$(MAKE) scan-shift BUILD=$(ECO) VIEWS=$(ECO_VIEWS) || status=1; \
 	$(ECO_CHECK_BUILD) PLACED_DEF=$(ECO)/6_final.def scripts/check_floorplan || status=1; \
 	$(ECO_CHECK_BUILD) ROUTED_DEF=$(ECO)/6_final.def scripts/check_area || status=1; \
@@ -171,7 +172,10 @@ signoff: eco-gds
 	FLOW_BUILD=$(ECO) scripts/check_abstract || status=1; \
 	$(MAKE) pin-access PIN_ACCESS_LEF=$(ECO_VIEWS)/$(DESIGN).lef PIN_ACCESS_GDS=$(ECO_VIEWS)/$(DESIGN).gds \
 	    PIN_ACCESS_BUILD=$(ECO)/pin_access || status=1; \
-	signoff run $(ECO_SIGNOFF) -D build=$(ECO) --out $(ECO)/signoff -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	wait $$rtl_checks || status=1; \
+	grep -h "XCHECK\|reset checks\|RESET CHECK" $(ECO)/reports/rtl_checks.log; \
+	wait $$signoff_run || status=1; \
+	cat $(ECO)/reports/signoff.log; \
 	exit $$status
 
 # Power sources of the sign-off configuration, from the routed grid

@@ -115,15 +115,21 @@ eco-equivalence: eco-views
 	@test ! -s $(ECO)/reports/eco_equivalence.txt || { echo "ECO EQUIVALENCE FAIL"; exit 1; }
 	@echo "ECO EQUIVALENCE PASS"
 
+# Release 1.0's views, which the comparisons read: the base is held to its reference, so views once written stand,
+# and the comparisons do not build them again (its clock report takes about 20 minutes)
+BASE_VIEWS_DONE := $(BUILD)/reports/sink_latencies.txt
+$(BASE_VIEWS_DONE):
+	$(MAKE) views
+
 # Latency of every clock sink at SS and FF on sign-off's parasitics, release 1.1 against release 1.0, whose views
 # write their sinks' latencies
-eco-clock-change: eco-views views
+eco-clock-change: eco-views $(BASE_VIEWS_DONE)
 	python3 eco/compare_latency.py $(BUILD)/reports/sink_latencies.txt $(ECO)/reports/sink_latencies.txt \
 	    $(ECO)/reports/clock_change.txt
 
 # Cause of the sink-latency changes: the clock nets whose capacitance changed in sign-off's extraction at SS and FF,
 # neighbour by neighbour, with the nets that the ECO changed marked
-eco-clock-trace: eco-views views
+eco-clock-trace: eco-views $(BASE_VIEWS_DONE)
 	@for corner in ss ff; do \
 	    upper=$$(echo $$corner | tr a-z A-Z); \
 	    python3 eco/trace_coupling.py --sinks $(BUILD)/reports/sink_latencies.txt $(ECO)/reports/sink_latencies.txt \
@@ -133,7 +139,7 @@ eco-clock-trace: eco-views views
 	done
 
 # Arcs of the timing models, release 1.1 against release 1.0's views built from the base
-eco-view-change: eco-views views
+eco-view-change: eco-views $(BASE_VIEWS_DONE)
 	@for corner in ss tt ff; do \
 	    python3 eco/compare_views.py $(VIEWS)/$(DESIGN)_$$corner.lib $(ECO_VIEWS)/$(DESIGN)_$$corner.lib \
 	        $(ECO)/reports/view_change_$$corner.txt || exit 1; \
