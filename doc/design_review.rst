@@ -139,14 +139,14 @@ findings of the release 1.0 review that bear on its views are listed below.
        so no opening is needed, and the notes and the check's description now
        agree.
      - ``make pin-access`` on the 1.0 views (run 11) and on the 1.1 views in
-       the release run of 1.1 (run 13).
+       the release run of 1.1 (run 14).
    * - R11
      - The README's targets table for release 1.0 gave the figures of run 09
        and said that run 10 gave equal ones, so a reader could not see the
        released run's own figures.
      - low
      - The table of each release comes from that release's own run.
-     - Run 13 and the README's table for release 1.1.
+     - Run 14 and the README's table for release 1.1.
    * - R12
      - The integration notes did not say what changes for the chip from one
        release to the next, so an integrator had to compare views to learn
@@ -154,7 +154,7 @@ findings of the release 1.0 review that bear on its views are listed below.
      - medium
      - The notes list the views that changed from 1.0 to 1.1, the arcs and
        latencies that moved and by how much, and what did not move.
-     - Integration notes, section Release 1.1; run 13.
+     - Integration notes, section Release 1.1; run 14.
    * - R13
      - The findings of the 1.0 review were not in this table.
      - low

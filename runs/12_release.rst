@@ -33,5 +33,5 @@ build.
 
 Commit 6b5fe06 then reordered ``make signoff`` so that the views of both
 releases are built side by side and the project's checks of the ECO layout run
-before the 1.1 sign-off. No part of that order had run as a whole when this
-record was written; run 13 is the release run of the fixed commit.
+before the 1.1 sign-off. Run 13 is the first run of that order as a whole,
+and run 14 the release run of 1.1.
