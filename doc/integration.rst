@@ -4,9 +4,11 @@ Integration notes
 The memtable engine is delivered as one flat hard block. The controller carries
 four copies, one per key-space shard. This page lists what the chip needs to
 know to place, connect, time, power and test each copy. The port contract is in
-the interface document, and the design in the specification. The figures below
-come from run 09 in the run records, whose layout release 1.0 (run 10)
-repeats.
+the interface document, and the design in the specification. The sections up to
+Scan describe release 1.0, with figures from run 09 in the run records, whose
+layout release 1.0 (run 10) repeats. Release 1.1 keeps all of it except what the
+last section, Release 1.1, lists. Its figures come from run 14, the release run
+of 1.1, and from run 13 before it, which built the same layout.
 
 Views
 -----
@@ -330,3 +332,135 @@ chain of odd length delivers its input inverted at ``scan_out``.
 The scan shift simulation of the routed netlist (``make scan-shift``) shifts a
 pattern through every chain and passed in run 09. No ATPG was run,
 so there are no test patterns and no fault coverage figure.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``FILL`` at 0x024 (see the interface
+document of release 1.1) and 214 groups of spare cells, by ECO on release 1.0's
+routed layout. For the chip it is a drop-in replacement of 1.0: the outline,
+pins, pin order, power pins, placement of every 1.0 cell and the clock tree
+are 1.0's, which the sign-off's frozen check holds against the 1.0 layout in
+run 14 (cells moved, removed and resized 0, clock nets rerouted 0). ``make
+eco-views`` writes the views into ``build/eco/views`` under the same names.
+
+.. list-table:: Views of 1.1 against 1.0 (runs 13 and 14)
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - LEF
+     - the same size, pins, shapes and obstructions; the ``VDD`` and ``VSS``
+       pins now come first in the file
+   * - SDC, scan chains
+     - unchanged, byte for byte; no flop was added, so the chains are 1.0's
+   * - Netlist, GDS
+     - 51 cells of the ``FILL`` logic and 2,568 spare cells added, fillers
+       changed where they went; no 1.0 cell moved, was removed or resized
+   * - SPEF
+     - 265 new nets, 109 nets whose pins changed, and 108 nets that the router
+       moved to make way (482 rerouted in all, against the 1.1 configuration's
+       bound of 600); the clock nets keep their wires
+   * - Liberty
+     - arcs moved as listed below
+   * - Clock report
+     - equal to 1.0's at every corner within 0.1 ps (insertion 344.0 ps at SS
+       and 242.6 ps at FF, skew 55.2 and 47.9 ps)
+
+Timing-model arcs that moved by more than 0.5 ps (``make eco-view-change``,
+which interpolates the 1.1 tables at 1.0's index points; positive is later or
+larger in 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS
+     - FF
+   * - ``rsp_data[36]`` clock to output, both the early and the late arc
+     - +12.9 to +13.0 ps
+     - +5.7 ps
+   * - 13 other outputs at SS, 3 at FF (``rsp_data``, ``flush_tdata``,
+       ``scan_out[1]``), clock to output
+     - +0.5 to +1.9 ps
+     - +0.6 to +0.8 ps
+   * - ``cmd_data`` setup
+     - up to +1.37 ps (9 arcs)
+     - up to +0.63 ps
+   * - ``cmd_data`` hold
+     - down by up to 1.26 ps (8 arcs)
+     - down by up to 0.58 ps
+   * - clock tree paths, capacitances, minimum period and pulse width
+     - under 0.5 ps
+     - under 0.5 ps
+
+The ``rsp_data[36]`` path runs from its register through two repeaters to the
+output buffer at the west edge. The wire between the repeaters
+(``net12043``) now runs beside wires of two nets whose pins the ECO changed
+(``u_bank_manager._067_``, a bit of the count that ``FILL`` reads, and
+``_0581_``), which add 3.6 fF of coupling while other neighbours lose 0.6 fF
+in sign-off's SS extraction (10.4 to 12.8 fF in all;
+``eco/trace_coupling.py``). Flat timing of the two layouts, as the timing-model
+check times them, agrees: the setup slack at ``rsp_data[36]`` fell by 11.8 ps at
+SS and 6.0 ps at FF, and no other port moved by more than 1.9 ps. The block's
+own sign-off still meets every output
+budget, so a chip that kept to the port budgets of the interface needs nothing
+new; a chip that timed ``rsp_data[36]`` against 1.0's model with less than
+13 ps to spare at SS must time it again.
+
+Clock sinks: 68 sinks at SS and 17 at FF moved by more than 1 ps against 1.0
+(``make eco-clock-change``), all registers of bank 0 below one branch net of
+its relay clock gate (``u_clock_gate_relay_0``), the largest by +3.40 ps at SS and +2.59 ps at FF (the
+``u_bank_0.broadcast_out`` registers on leaf ``clknet_leaf_12__0036_``); no
+other sink moved by more than 1 ps. Their clock wires are 1.0's. New wires of
+the bank manager's count nets (``_048_``, ``_066_``, ``_069_``, ``_072_``),
+which now run to the ``FILL`` logic at the APB bridge, pass beside the branch
+net ``clknet_2_1__f__0036_`` (+2.4 fF, 20.9 to 23.3 fF) and beside that leaf
+(+1.9 fF, 8.7 to 10.7 fF) in sign-off's SS extraction (``make
+eco-clock-trace``). The branch's extra load delays the five leaves below it
+by 0.6 to 1.2 ps at SS, and the leaf's own load adds the rest on
+``clknet_leaf_12__0036_``; the relay gate's other 28 leaves moved by 0.02 ps
+at most. The earliest,
+mean and latest sinks did not move, so the chip's balance of its four copies
+on 1.0's latency holds.
+
+The project's checks of the 1.1 layout and views, in run 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ECO equivalence: the final netlist against the synthesis of the
+       patched RTL, registers paired by name
+     - no register input differs
+   * - timing-model check
+     - 0 failed, worst difference 0.85 ps (``rsp_data[17]``, SS clock to
+       output), within 5 ps
+   * - abstract check
+     - 15 of 15 items
+   * - pin access on the 1.1 abstract (trial top as in Routing over the
+       block)
+     - 9,028 access points, 0 violations, 753 of 753 nets; the top's wires
+       add the same 127 deck markers in the channels, none at the outline
+   * - scan shift of the 1.1 netlist
+     - 10 of 10 chains
+   * - floorplan and scan check on the ECO's layout, area check
+     - 84 of 84 items; hold buffers 4.85%, SLVT 3.96%
+
+Power at TT on the workload (113.6 mW) and the static IR drop (1.75% on
+``VDD``, 2.11% on ``VSS``) are 1.0's at the figures' precision (run 14), and
+the power pins and bumps are unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The 214 spare groups (``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``TIELOx1`` and ``TIEHIx1``; the
+specification's section Spare cells gives the plan and a picture) stand in free
+sites over the whole core, denser in the west and east strips. Their inputs
+are tied low and their outputs are open, so later logic changes can be made in
+the metal layers alone, keeping the base layers, the placement and the clock
+tree. A later change that needs a flop is a base-layer change and adds a clock
+sink; the specification says how.
+

@@ -98,3 +98,32 @@ block. Area is the cell area without taps, fillers and macros.
      - 1 edge
      - 0
      - 14,172
+   * - `12 <12_release.rst>`_
+     - release 1.1, stopped at the ECO's fill stage
+     - not reached
+     - not reached
+     - not reached
+     - 1 edge (base)
+     - not reached
+     - not reached
+   * - `13 <13_release.rst>`_
+     - release 1.1, sign-off stopped after 24 checks passed; timing-model
+       check failed (script fault)
+     - not reached
+     - not reached
+     - not reached
+     - 1 edge (base)
+     - not reached
+     - 14,396
+   * - `14 <14_release.rst>`_
+     - release 1.1, sign-off with the release bars, PASS
+     - +72.6
+     - 0
+     - +18.0
+     - 1 edge (base)
+     - 0
+     - 14,396
+
+Rows 12 to 14 are release 1.1, an ECO on the layout of run 10: its overflow is
+the base's global route, since the ECO routes only the changed nets.
+
