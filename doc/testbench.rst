@@ -580,6 +580,129 @@ Weaknesses of these checks:
   than the access itself, since the window opens when the bench starts the
   access.
 
+Release 1.2: NEARLY_FULL
+------------------------
+
+Release 1.2 adds ``FILL`` bit 31, ``NEARLY_FULL`` (Memtable engine interface
+of the twice-patched sources, section APB port). The bench's change is
+``eco/1_2/3_nearly_full_bench.patch``, which make applies after release 1.1's
+two patches and release 1.2's interface and RTL patches to the copy in
+``build/eco_1_2/source``. It changes only ``tb/`` of that copy.
+
+- The reference model predicts bit 31 from the same set of counts that release
+  1.1 allows for a read: 1 for a count of 448 or more, 0 below it. A read must
+  give a count from the set, a bit 31 that some count of the set allows, and
+  bits [30:9] at 0. Its bit 31 must also match the count that the same read
+  returns, so where the set spans the step a read may return 447 with the bit
+  at 0 or 448 with it at 1, and nothing else.
+- The ``last_nodes`` run waits for a quiet engine at 447 and at 448 nodes in
+  each of its three rounds. At each point it reads ``FILL``, writes it (all ones
+  at 447, zero at 448), expects ``apb_pslverr``, and reads it again for the same
+  value. Its reads at 511 while the round's last two puts link, and at 0 once the
+  round's bank has frozen, fall on the two sides of the freeze. The run fails
+  with ``testbench: case NEARLY_FULL step not reached`` if no read showed 447 or
+  none showed 448, and with ``case NEARLY_FULL freeze not reached`` if no read
+  showed 0 while the active bank was full, beside release 1.1's check for a
+  read at 511.
+- The ``core_reset`` run fills a bank to 448 nodes, reads ``FILL`` with bit 31
+  set, applies a core reset and expects 0 with the bit clear. The ``apb`` run's
+  write to ``FILL`` now sets bit 31 as well (0x800001FF).
+
+No run was added. Each run prints a second line of counts, the reads at 447,
+at 448 and at 0 while the active bank was full. In the bench sign-off of the
+twice-patched copy, ``signoff run signoff/memtable_engine_1_2.toml --only
+lock,design,bench,coverage,mutants`` (output in ``build/signoff_1_2_bench``),
+all 16 bench items passed, and the runs with such reads printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - at 447
+     - at 448
+     - at 511
+     - at 0 while full
+   * - ``last_nodes``
+     - 6
+     - 6
+     - 4
+     - 6
+   * - ``rotation``
+     - 1
+     - 3
+     - 8
+     - 27
+   * - ``stalls``
+     - 0
+     - 1
+     - 2
+     - 0
+   * - ``core_reset``
+     - 0
+     - 1
+     - 0
+     - 0
+   * - ``full``
+     - 0
+     - 0
+     - 0
+     - 1
+
+The other seven runs made no such read. The ``core_reset`` run grew from 60,241
+to 68,851 cycles with its new case, and ``last_nodes`` takes 50,232 cycles.
+``bench_cycles_per_op`` stays at 15.99.
+
+The same sign-off reached 100% of lines (1,018 of 1,018) and 99.75% of branches
+(405 of 406, the ``flush_unit`` branch of 1.0). The mutants check caught 28 of
+30 mutants over all modules (one more proved equivalent and replaced) and 18 of
+20 in control logic, against bars of 85% and 70%. The survivors are mutants 13,
+21, 94 and 102, as in 1.0 and 1.1 (see Coverage and mutants).
+
+Seen to fail: ``tests/cases/nearly_full_threshold.patch`` makes ``NEARLY_FULL``
+take count bits [8:7] only, so that it rises at 384 nodes. The sign-off
+configuration of release 1.2 lists it as a fault that the bench check must
+catch, and we have not run that faults check. We built the bench by hand on a
+copy with the patch applied, in Verilator with the kit's sequential cell models,
+and three runs failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycle
+     - Message
+   * - ``last_nodes``
+     - 8,832
+     - ``last nodes, round 0, 447 nodes: read of FILL gave 800001bf error 0,
+       expected count 447 with NEARLY_FULL 0``
+   * - ``rotation``
+     - 10,184
+     - ``rotation: read of FILL gave 80000181 error 0, expected count 384 to 388
+       with NEARLY_FULL 0``
+   * - ``stalls``
+     - 14,233
+     - ``random stalls: read of FILL gave 80000180 error 0, expected count 384
+       with NEARLY_FULL 0``
+
+The other nine runs passed on that copy.
+
+Weaknesses of these checks:
+
+- No mutant of either draw fell in the ``NEARLY_FULL`` logic or the ``FILL``
+  read path, so the mutant figures above say nothing about the new checks. The
+  threshold fault is the only evidence that they fail.
+- The check that bit 31 matches its own read's count fails on its own only when
+  a read's set of counts spans the step. The threshold fault failed on the set
+  first, so we have not seen that check fail. A bit that lagged its count by a
+  cycle would show only in such a read, and the runs reach one only by chance,
+  in the background reads of ``rotation`` and ``stalls``.
+- The reads on both sides of the step in ``last_nodes`` are taken on a quiet
+  engine. Under traffic the step is seen only by the background reads counted
+  above.
+- Release 1.1's allowance around a freeze still holds: until the next filling
+  gives out its first node, both 511 and 0 are allowed, so a bit that fell early
+  together with the count is not caught.
+
 Not checked
 -----------
 

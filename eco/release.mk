@@ -3,7 +3,8 @@
 
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1's own two patches, named: later releases keep theirs in folders of their own
+ECO_PATCHES := eco/fill_register.patch eco/fill_register_bench.patch
 ECO_SIGNOFF := signoff/$(DESIGN)_1_1.toml
 ECO_VIEWS := $(ECO)/views
 ECO_SIGNOFF_PARASITICS := $(ECO)/signoff_parasitics

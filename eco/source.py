@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the patched copy of release 1.1: rtl/, tb/, models/ and doc/ copied to OUT, the patches applied with
-patch -p1, and OUT/design.json naming the copy's files."""
+"""Writes the patched copy of a release: rtl/, tb/, models/ and doc/ copied to OUT, the patches applied in the
+order given with patch -p1, and OUT/design.json naming the copy's files."""
 import json
 import shutil
 import subprocess
@@ -20,7 +20,7 @@ for patch in patches:
     result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-i", str(patch)], cwd=out,
                             capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"{patch.name} does not apply to the 1.0 sources:\n{result.stdout}{result.stderr}")
+        sys.exit(f"{patch.name} does not apply after the patches before it:\n{result.stdout}{result.stderr}")
 
 # Paths of the copy, relative to the project's root like those of design.json
 design = json.load(open("design.json"))
