@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
-"""Nets whose wiring differs between the base's DEF and the ECO's: compare_routes.py BASE.def ECO.def REPORT
+"""Nets whose wiring differs between the base's DEF and the ECO's:
+compare_routes.py BASE.def ECO.def REPORT [CHANGED_NETS [--listed-only]]
 
-Fails when a clock net's wiring changed, or when a net that the ECO did not list as changed was rerouted."""
+Fails when a clock net's wiring changed or a base net was removed. The nets rerouted that CHANGED_NETS does not
+list are reported, and with --listed-only they fail the comparison too."""
+import argparse
 import sys
 
 
@@ -35,15 +38,24 @@ def nets(path):
     return found
 
 
-base_path, eco_path, report_path = sys.argv[1:4]
-listed = set(open(sys.argv[4]).read().split()) if len(sys.argv) > 4 else set()
+parser = argparse.ArgumentParser()
+parser.add_argument("base_path")
+parser.add_argument("eco_path")
+parser.add_argument("report_path")
+parser.add_argument("changed_nets", nargs="?")
+parser.add_argument("--listed-only", action="store_true")
+args = parser.parse_args()
+if args.listed_only and not args.changed_nets:
+    parser.error("--listed-only needs the file of changed nets")
+base_path, eco_path, report_path = args.base_path, args.eco_path, args.report_path
+listed = set(open(args.changed_nets).read().split()) if args.changed_nets else set()
 base = nets(base_path)
 eco = nets(eco_path)
 rerouted = sorted(name for name in base if name in eco and base[name][1] != eco[name][1])
 added = sorted(set(eco) - set(base))
 removed = sorted(set(base) - set(eco))
 clocks = [name for name in rerouted if base[name][0] or eco[name][0]]
-unlisted = [name for name in rerouted if listed and name not in listed]
+unlisted = [name for name in rerouted if (listed or args.listed_only) and name not in listed]
 
 with open(report_path, "w") as out:
     out.write(f"base nets {len(base)}, ECO nets {len(eco)}\n")
@@ -53,3 +65,5 @@ with open(report_path, "w") as out:
 print(open(report_path).read(), end="")
 if clocks or removed:
     sys.exit("compare_routes: the ECO rerouted clock nets or removed nets")
+if args.listed_only and unlisted:
+    sys.exit(f"compare_routes: {len(unlisted)} rerouted nets are not in {args.changed_nets}: {' '.join(unlisted[:10])}")

@@ -1,11 +1,18 @@
 #!/usr/bin/env python3
-"""Arcs of two releases' timing models that differ: compare_views.py OLD.lib NEW.lib REPORT
+"""Arcs of two releases' timing models that differ:
+compare_views.py OLD.lib NEW.lib REPORT [--max-ps B [--max-ff C] [--except PIN ...]]
 
 Every pin's timing groups are paired by related pin, timing type and order, and each table by name. The model
 writer picks each table's load index from the pin, so the new table is interpolated at the old table's index
 points inside its own range. The report gives, for each kind of arc, the largest change and where it lies, and the
 count of arcs that moved by more than 0.5 ps, then each of those arcs with its change, signed (positive: later or
-larger in the new model). A pin, arc or table that one model lacks fails the comparison."""
+larger in the new model). A pin, arc or table that one model lacks fails the comparison.
+
+With --max-ps, an arc fails when its change, the largest over its delay, transition and constraint tables, is above
+B ps. A pin's capacitance is in fF and is held instead to --max-ff (0.1 fF unless given). --except, given once
+for each pin or pattern, names the pins whose arcs may move: * and ? match any text in a name, and brackets stand
+for themselves, so that rsp_data[36] names one bit. A pattern that matches no pin fails."""
+import argparse
 import re
 import sys
 from collections import defaultdict
@@ -89,13 +96,34 @@ def difference(old_table, new_table):
     return largest
 
 
-old_path, new_path, report_path = sys.argv[1:4]
+parser = argparse.ArgumentParser()
+parser.add_argument("old_path")
+parser.add_argument("new_path")
+parser.add_argument("report_path")
+parser.add_argument("--max-ps", type=float)
+parser.add_argument("--max-ff", type=float, default=0.1)
+parser.add_argument("--except", dest="excepted", action="append", default=[], metavar="PIN")
+args = parser.parse_args()
+if args.excepted and args.max_ps is None:
+    parser.error("--except needs --max-ps")
+old_path, new_path, report_path = args.old_path, args.new_path, args.report_path
 old = arcs(old_path)
 new = arcs(new_path)
+
+# Pins that may move, each pattern matching at least one pin
+pins = {key[0] for key in set(old) | set(new)}
+patterns = {pattern: re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."))
+            for pattern in args.excepted}
+unmatched = [pattern for pattern, regex in patterns.items() if not any(regex.fullmatch(pin) for pin in pins)]
+if unmatched:
+    sys.exit(f"compare_views: --except matches no pin of the models: {' '.join(unmatched)}")
+excepted = {pin for pin in pins if any(regex.fullmatch(pin) for regex in patterns.values())}
 missing = sorted(set(old) ^ set(new))
 largest = defaultdict(lambda: (0.0, None))
 moved = defaultdict(int)
 moved_arcs = []
+failures = []
+excused = []
 for key in sorted(set(old) & set(new)):
     change = 0.0
     for table in sorted(set(old[key]) | set(new[key])):
@@ -111,6 +139,9 @@ for key in sorted(set(old) & set(new)):
     if abs(change) > LIMIT:
         moved[kind] += 1
         moved_arcs.append((kind, key[0], key[2], change))
+    bound = args.max_ff if kind == "capacitance" else args.max_ps
+    if args.max_ps is not None and abs(change) > bound:
+        (excused if key[0] in excepted else failures).append((kind, key[0], key[2], change))
 lines = [f"{old_path} against {new_path}: {len(set(old) & set(new))} arcs compared"]
 for kind, (change, key) in sorted(largest.items()):
     where = f"{key[0]} from {key[2]}" if key else "-"
@@ -118,8 +149,19 @@ for kind, (change, key) in sorted(largest.items()):
 lines += [f"  {kind:26s} {pin} from {related}: {change:+.2f}" for kind, pin, related, change in
           sorted(moved_arcs, key=lambda arc: (arc[0], -abs(arc[3])))]
 lines += [f"MISSING {' '.join(map(str, key))}" for key in missing[:20]]
+if args.max_ps is not None:
+    lines.append(f"bound {args.max_ps} ps, capacitance {args.max_ff} fF: {len(failures)} arcs above, "
+                 f"{len(excused)} more on excepted pins")
+    lines += [f"  {label} {kind:22s} {pin} from {related}: "
+              + (f"{change:+.3f} fF" if kind == "capacitance" else f"{change:+.2f} ps")
+              for label, arcs_found in (("FAIL", failures), ("EXCEPTED", excused))
+              for kind, pin, related, change in sorted(arcs_found, key=lambda arc: -abs(arc[3]))]
 with open(report_path, "w") as out:
     out.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 if missing:
     sys.exit(f"compare_views: {len(missing)} arcs or tables are in one model only")
+if failures:
+    worst = ", ".join(f"{pin} {kind} from {related} {change:+.2f}" for kind, pin, related, change in
+                      sorted(failures, key=lambda arc: -abs(arc[3]))[:3])
+    sys.exit(f"compare_views: {len(failures)} arcs moved beyond the bound; worst {worst}")
