@@ -218,6 +218,8 @@ ci: tools
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff_1_1
+	$(MAKE) eco12-source
+	signoff run $(ECO12_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff_1_2
 	$(MAKE) xcheck
 	$(MAKE) reset-checks
 	$(MAKE) place
@@ -268,3 +270,4 @@ doc/layout.png: $(BUILD)/6_final.def flow/image.tcl
 
 include eco/release.mk
 include eco/pin_access.mk
+include eco/release_1_2.mk

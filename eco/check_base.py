@@ -25,5 +25,5 @@ differences = [f"{key}: reference '{value}', rebuilt '{found.get(key, 'missing')
                for key, value in reference.items() if found.get(key) != value]
 differences += [f"{key}: not in the reference" for key in found if key not in reference]
 if differences:
-    sys.exit("the rebuilt base differs from release 1.0's reference:\n  " + "\n  ".join(differences))
+    sys.exit("the rebuilt base differs from its reference:\n  " + "\n  ".join(differences))
 print(f"base: {sys.argv[1]} and {len(reference) - 1} tool versions equal the reference")

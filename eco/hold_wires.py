@@ -137,46 +137,51 @@ def special(statement, widths, rule_widths):
     return text + " ;\n"
 
 
-mode = sys.argv[1]
-if mode == "scratch":
-    tech_lef, eco_path, lost_path, out_path = sys.argv[2:6]
-    lost = set(open(lost_path).read().split())
-    head, statements, tail = sections(eco_path)
-    widths = layer_widths(tech_lef)
-    rule_widths = rules(head)
-    missing = lost - set(statements)
-    if missing:
-        sys.exit(f"nets missing in {eco_path}: {sorted(missing)[:5]}")
-    held = [special(text, widths, rule_widths) for text in statements.values() if clock_net(text)]
-    kept = [unrouted(text) if name in lost else text for name, text in statements.items() if not clock_net(text)]
-    text = "".join(head)
-    match = re.search(r"^SPECIALNETS (\d+) ;\n(.*?)^END SPECIALNETS\n", text, re.S | re.M)
-    if not match:
-        sys.exit(f"{eco_path}: no SPECIALNETS section")
-    count = int(match.group(1)) + len(held)
-    text = (text[:match.start()] + f"SPECIALNETS {count} ;\n" + match.group(2) + "".join(held) + "END SPECIALNETS\n"
-            + text[match.end():])
-    with open(out_path, "w") as out:
-        out.write(text)
-        out.write(f"NETS {len(kept)} ;\n")
-        out.writelines(kept)
-        out.writelines(tail)
-    print(f"hold_wires: {len(held)} nets held as special wires, {len(kept)} left to route")
-elif mode == "splice":
-    eco_path, routed_path, out_path = sys.argv[2:5]
-    head, statements, tail = sections(eco_path)
-    _, routed, _ = sections(routed_path)
-    expected = {name for name, text in statements.items() if not clock_net(text)}
-    if set(routed) != expected:
-        sys.exit(f"the routed scratch design holds other nets than the ECO's signal nets: "
-                 f"{sorted(set(routed) ^ expected)[:5]}")
-    changed = [name for name in routed if routed[name] != statements[name]]
-    statements.update(routed)
-    with open(out_path, "w") as out:
-        out.writelines(head)
-        out.write(f"NETS {len(statements)} ;\n")
-        out.writelines(statements.values())
-        out.writelines(tail)
-    print(f"hold_wires: {len(routed)} signal nets spliced into {out_path}, {len(changed)} of them with new wiring")
-else:
-    sys.exit(__doc__)
+def main():
+    mode = sys.argv[1]
+    if mode == "scratch":
+        tech_lef, eco_path, lost_path, out_path = sys.argv[2:6]
+        lost = set(open(lost_path).read().split())
+        head, statements, tail = sections(eco_path)
+        widths = layer_widths(tech_lef)
+        rule_widths = rules(head)
+        missing = lost - set(statements)
+        if missing:
+            sys.exit(f"nets missing in {eco_path}: {sorted(missing)[:5]}")
+        held = [special(text, widths, rule_widths) for text in statements.values() if clock_net(text)]
+        kept = [unrouted(text) if name in lost else text for name, text in statements.items() if not clock_net(text)]
+        text = "".join(head)
+        match = re.search(r"^SPECIALNETS (\d+) ;\n(.*?)^END SPECIALNETS\n", text, re.S | re.M)
+        if not match:
+            sys.exit(f"{eco_path}: no SPECIALNETS section")
+        count = int(match.group(1)) + len(held)
+        text = (text[:match.start()] + f"SPECIALNETS {count} ;\n" + match.group(2) + "".join(held) + "END SPECIALNETS\n"
+                + text[match.end():])
+        with open(out_path, "w") as out:
+            out.write(text)
+            out.write(f"NETS {len(kept)} ;\n")
+            out.writelines(kept)
+            out.writelines(tail)
+        print(f"hold_wires: {len(held)} nets held as special wires, {len(kept)} left to route")
+    elif mode == "splice":
+        eco_path, routed_path, out_path = sys.argv[2:5]
+        head, statements, tail = sections(eco_path)
+        _, routed, _ = sections(routed_path)
+        expected = {name for name, text in statements.items() if not clock_net(text)}
+        if set(routed) != expected:
+            sys.exit(f"the routed scratch design holds other nets than the ECO's signal nets: "
+                     f"{sorted(set(routed) ^ expected)[:5]}")
+        changed = [name for name in routed if routed[name] != statements[name]]
+        statements.update(routed)
+        with open(out_path, "w") as out:
+            out.writelines(head)
+            out.write(f"NETS {len(statements)} ;\n")
+            out.writelines(statements.values())
+            out.writelines(tail)
+        print(f"hold_wires: {len(routed)} signal nets spliced into {out_path}, {len(changed)} of them with new wiring")
+    else:
+        sys.exit(__doc__)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Edits that make the routed base compute the synthesis of the patched RTL at the register inputs that differ.
 
-usage: logic_difference.py NEW_SYNTH BASE_NETLIST CHANGED.txt OUT.tcl OUT.txt LIBERTY..
+usage: logic_difference.py [--prefix NAME] NEW_SYNTH BASE_NETLIST CHANGED.txt OUT.tcl OUT.txt LIBERTY..
 
 CHANGED.txt lists the differing register inputs, one "INSTANCE PIN" a line, as the equivalence checker found
 them. Both netlists are cut at the outputs of sequential cells and macros, which keep their names, and at the
@@ -17,9 +17,13 @@ import sys
 import tempfile
 from collections import defaultdict
 
-new_path, base_path, changed_path, tcl_path, report_path = sys.argv[1:6]
-liberty_paths = sys.argv[6:]
+arguments = sys.argv[1:]
 PREFIX = "eco_fill"
+if arguments[:1] == ["--prefix"]:
+    PREFIX = arguments[1]
+    arguments = arguments[2:]
+new_path, base_path, changed_path, tcl_path, report_path = arguments[:5]
+liberty_paths = arguments[5:]
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 HELD_INPUTS = {"scan_en": 0}
@@ -344,6 +348,12 @@ for name, pin in changed:
     if not name:
         raise SystemExit(f"output port {pin} changes; the ECO rewires register and macro inputs only")
     rewired.append((name, pin, source(new.instances[name][1][pin])))
+
+# A name that the base already has would join the new logic to a base cell or net
+base_nets = set(base.driver) | {net for _, pins in base.instances.values() for net in pins.values()}
+clashes = sorted((set(new_cells) & set(base.instances)) | (set(new_nets) & base_nets))
+if clashes:
+    raise SystemExit(f"names of the new logic that the base already has: {clashes[:10]}")
 
 # Edits for the layout stage, as Tcl lists
 def braced(items):
