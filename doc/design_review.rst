@@ -160,3 +160,78 @@ findings of the release 1.0 review that bear on its views are listed below.
      - low
      - They are rows R10 to R13.
      - This table.
+   * - R14
+     - The plan of release 1.2 bounded the clock sinks and arcs against 1.0,
+       so 1.1's coupling (68 sinks up to 3.4 ps later, ``rsp_data[36]``
+       13 ps later) would have counted against the metal-only change, and
+       mending it would have rerouted 1.1's nets.
+     - medium
+     - 1.2's sinks are held within 1 ps and its arcs within 2 ps of 1.1's
+       (``make eco12-clock-change``, ``eco12-view-change``); 1.1's coupling
+       stays as released and listed.
+     - Not yet run on a 1.2 layout: the 1.2 views have not been built. The
+       bounds failed once on 1.0 against 1.1 (102 sinks over 1 ps,
+       ``rsp_data[36]`` +13 ps).
+   * - R15
+     - The 1.1 route held only the clock nets, so the router moved 108 nets
+       that the change did not touch.
+     - high
+     - The 1.2 route holds every other net as special wiring. A net that
+       only gained pins keeps its wiring and gets a tap net from the new pins
+       to its nearest old pin, so its wires are never taken up, and the route
+       comparison fails on any rerouted net outside the change's list
+       (``--listed-only``).
+     - Development build of 1.2: 20 base nets rerouted, all listed, no clock
+       net. The option failed once on 1.0 against 1.1 (108 nets).
+   * - R16
+     - The build applied every ``eco/*.patch`` in sorted order, so a later
+       release's patches would have entered 1.1's copy and broken its
+       reference.
+     - high
+     - 1.1's patch list names its two patches; 1.2's stand in ``eco/1_2/``
+       and apply after them in a copy of their own.
+     - The rebuilt 1.1 layout equals its reference (``make eco12-base`` on the
+       development build, after the change).
+   * - R17
+     - The clock, arc and route comparisons printed findings and exited 0,
+       so no bound could fail a release.
+     - medium
+     - Each takes a bound or a list and exits non-zero beyond it; the mask
+       comparison fails on any layer outside M1 to M4 and V0 to V3. Each has
+       a fault entry in the 1.2 sign-off configuration.
+     - Each failed once on 1.0 against 1.1; the fault entries have not run in
+       a sign-off yet.
+   * - R18
+     - The logic-difference script named every new cell ``eco_fill_*``, the
+       names of 1.1's cells, so a second change would have joined base cells.
+     - high
+     - Each release gives its own prefix (``eco_nearly_full`` for 1.2), and
+       the script stops on any cell or net name that the base already has.
+     - With the prefix ``eco_fill`` against 1.1's netlist the script stopped,
+       naming ``eco_fill_0`` and seven more; with its own prefix it passed.
+   * - R19
+     - Plan changes made while building the 1.2 route. The first runs with
+       clock keep-outs over the whole die spent 20 minutes in set-up, and a
+       router top layer of M4 took up and rerouted the seven changed nets
+       that have wires on M5 and above.
+     - medium
+     - Keep-outs stand only in the change's region (10 um round the changed
+       pins) and leave 0.5 um round every cell of a changed net, so spacing
+       from clock wires is not held inside those windows. Nets that gained
+       pins are routed by taps (R15), so the top layer is M4. Two old pins
+       that a tap could not reach cleanly are excluded by a listed file.
+     - Development build of 1.2. The spacing inside the windows has not been
+       measured.
+   * - R20
+     - Findings of the 1.1 review: the README gave run 13 for the release
+       commit of 1.1, whose release run is run 14; the 1.0 table gave run
+       09's figures; the fall of shift-mode setup at SS from +120.1 to
+       +113.5 ps had no traced cause; CI took 1,291 s against its aim of
+       about 20 minutes.
+     - low
+     - The README names run 14. The 1.0 table says which figures run 10
+       recorded, since its build folder is gone. The shift path is traced
+       stage by stage in the integration notes (section Release 1.1, Shift-mode
+       setup at SS). CI now also runs 1.2's lock, design and bench checks,
+       and its time is recorded in run 15.
+     - README; integration notes; run 15.

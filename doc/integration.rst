@@ -464,3 +464,130 @@ the metal layers alone, keeping the base layers, the placement and the clock
 tree. A later change that needs a flop is a base-layer change and adds a clock
 sink; the specification says how.
 
+
+Shift-mode setup at SS
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's shift-mode setup slack at SS fell from +120.1 ps in 1.0 to
++113.5 ps in 1.1. The worst path is the same in both layouts. It starts at
+the APB bridge's register ``request_write_data[0]``, passes ``rebuffer14``
+and 28 gates of the control registers and ends at
+``u_control_registers.held_low_below[31]``, under the 1,072 ps bound on paths
+from ``apb_clk`` to ``clk``. We timed the routed netlists of both layouts
+with the shift constraints and the sign-off command's SS parasitics in
+OpenROAD's timer and got sign-off's figures, +120.13 and +113.53 ps. The
+next three endpoints, ``held_low_below[30]`` to ``[28]``, share the path up
+to its last gates and lost 6.5 to 6.6 ps each. The flow's own extraction
+shows only 1.6 ps of the loss (+117.3 to +115.7 ps in the final shift
+reports).
+
+The clock side did not move. The bound ignores clock latency, and the
+latencies are 1.0's anyway (47.80 ps at the launching register, 329.20 and
+329.21 ps at the capturing one, at SS). The clock slews at both registers
+agree within 0.01 ps, and the setup time changed by 0.003 ps. So all of the
+6.60 ps is data arrival, and about 6 ps of it comes from the first two nets
+of the path. The ECO changed neither their pins nor their wires, but it laid
+new wires next to both.
+
+.. list-table:: Stages of the worst shift-mode path that moved by more than 0.1 ps (run 14's build, sign-off parasitics at SS, loads as the timer counts them with pins)
+   :header-rows: 1
+
+   * - Stage
+     - Net it drives
+     - Load 1.0, 1.1 (fF)
+     - Delay 1.0, 1.1 (ps)
+     - Change (ps)
+   * - ``request_write_data[0]``, clock to output
+     - ``u_apb_bridge._067_``
+     - 5.99, 6.48
+     - 77.31, 79.50
+     - +2.19
+   * - wire to ``rebuffer14``
+     - ``u_apb_bridge._067_``
+     -
+     - 2.06, 2.24
+     - +0.18
+   * - ``rebuffer14`` (``INVx2``)
+     - ``net14``
+     - 14.23, 14.95
+     - 48.98, 51.79
+     - +2.81
+   * - wire to ``u_control_registers._1140_``
+     - ``net14``
+     -
+     - 8.85, 9.24
+     - +0.40
+   * - ``u_control_registers._1140_`` (``OR2x2``)
+     - ``u_control_registers._0376_``
+     - 2.43, 2.44
+     - 42.31, 42.78
+     - +0.47
+   * - ``u_control_registers._1512_`` (``NAND2x1``)
+     - ``u_control_registers._0704_``
+     - 2.71, 2.77
+     - 15.43, 15.63
+     - +0.19
+   * - all other stages, none by more than 0.09 ps
+     -
+     -
+     -
+     - +0.36
+   * - data arrival
+     -
+     -
+     - 935.44, 942.03
+     - +6.60
+   * - slack
+     -
+     -
+     - +120.13, +113.53
+     - -6.60
+
+The register's output net ``u_apb_bridge._067_`` runs mostly on M7, 27.2 um
+up the west strip. Its capacitance rose from 3.76 to 4.25 fF in sign-off's SS
+extraction, all of it ground capacitance of that M7 run, while its coupling
+stayed at 0.78 fF. Under the run, the ECO laid new M5 wires of nets whose
+pins it changed. The longest are ``u_apb_bridge._099_`` (the bit
+``request_address[0]``, which now also drives the ``FILL`` logic) for
+24.4 um at 0.15 um to the side, and ``u_apb_bridge._101_``
+(``request_address[2]``) for 27.7 um at 0.43 um. Nothing new lies on M6 to
+M8 within 3 um of the run. The coupling of ``_067_`` to those nets rose by
+only 0.002 fF, so we take it that the extraction counts the new wires below
+as ground capacitance. The extra load slows the register's output by
+2.19 ps. Its slower edge (72.4 to 77.3 ps at the inverter's input) adds
+1.49 ps to ``rebuffer14``, as we found by giving that input its 1.0 slew in
+the 1.1 session. With the wire and a little on the next gate, this net
+accounts for about 4.0 ps.
+
+The inverter's output ``net14`` has nine loads in the control registers,
+the height generator and the command intake, and 47.5 um of its wire is on
+M7. Its capacitance rose from 9.66 to 10.38 fF. Two nets of the ``FILL``
+logic now run beside it on M7. ``eco_fill_4_y`` runs 0.26 to 0.32 um away
+over 24 um and adds 0.29 fF of coupling, and ``eco_fill_50_y`` runs 0.26 um
+away over 7.2 um and adds 0.12 fF (``eco/trace_coupling.py``). The ground
+capacitance of the same M7 run rose by another 0.33 fF, where
+``eco_fill_9_y`` also runs on M7 0.45 um away. This load adds 1.32 ps to
+``rebuffer14``, 0.40 ps to the wire and about 0.3 ps to ``_1140_`` through
+its slower input, about 2.0 ps in all. The last 0.6 ps is spread along the
+path. The largest part, 0.19 ps on ``_1512_``, comes from 0.05 fF more on
+its output, which now runs beside the tie-low nets of spare groups 18 and 21.
+
+The paths from ``request_address[2]`` to the same registers lost far more,
+60.5 ps (``held_low_below[13]`` went from +270.9 to +210.4 ps), and are now
+97 ps behind the worst. Here the ECO added loads. The address register's
+output ``u_apb_bridge._101_`` now also drives ``FILL`` logic over the M5
+wire above (1.13 to 5.00 fF, +10.6 ps), and ``FILL`` gates now load
+``u_control_registers._0233_`` (3.04 to 7.39 fF, +25.2 ps at its driver) and
+``u_control_registers._0235_`` (6.35 to 7.44 fF, +12.8 ps).
+
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 sets bit 31 of ``FILL``, ``NEARLY_FULL``, while the active bank has
+given out 448 nodes or more (interface, patched copy). It is built as a
+metal-only change on release 1.1's spare cells: no cell or filler moves, the
+new logic is nine spare gates (one ``INVx1``, three ``NAND2x1``, one
+``NOR2x1`` and four ``AO22x1``), and the route stops at M4 with every other
+net held. Its views have not been released: the sign-off of the 1.2 layout,
+its clock and arc comparisons against 1.1 and its mask comparison have not
+run yet, so nothing in this section changes what the chip reads from 1.1.

@@ -124,6 +124,15 @@ block. Area is the cell area without taps, fillers and macros.
      - 0
      - 14,396
 
+   * - `15 <15_release_1_2_stages.rst>`_
+     - release 1.2 stages to GDS, development build, no sign-off
+     - +44.0 (flow)
+     - 0
+     - +18.5 (flow)
+     - 1 edge (base)
+     - not judged
+     - 14,396
+
 Rows 12 to 14 are release 1.1, an ECO on the layout of run 10: its overflow is
 the base's global route, since the ECO routes only the changed nets.
 

@@ -1,0 +1,110 @@
+Run 15: release 1.2 stages on the development build
+====================================================
+
+Commit 992bc00 on the development build, whose 1.0 and 1.1 layouts are run
+14's (the rebuilt 1.1 DEF equals its reference, ``b3f4343c...``). This is not
+a release run: it builds the 1.2 layout to GDS and stops there. The 1.2
+sign-off, parasitics, clock report and views did not run in this session.
+
+The twice-patched RTL changes one register input,
+``u_apb_bridge.response_read_data[31]/D``. The logic difference copies four
+cells (two ``AO32x1``, one ``OR3x1``, one ``AND4x1``) and reuses 14 base nets
+proved equal by SAT. ``eco/spare_map.py`` rewrites them as nine spare gates and
+assigns each to the nearest free spare of its type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Type
+     - Now computes
+     - From its target (um)
+   * - ``spare_58_4``
+     - NAND2
+     - ``_072_`` and ``_048_`` of the bank manager
+     - 4.2
+   * - ``spare_58_3``
+     - NAND2
+     - ``eco_fill_3_y`` and ``_071_`` of the bank manager
+     - 9.0
+   * - ``spare_58_5``
+     - NOR2
+     - the two NANDs above: count of 448 or more
+     - 10.1
+   * - ``spare_57_9``
+     - AO22
+     - the old read-data terms ``_0257_``, ``_0380_``, ``_0258_``, ``_4984_``
+     - 5.6
+   * - ``spare_55_9``
+     - AO22
+     - OR of ``spare_57_9`` and ``spare_58_5``
+     - 5.9
+   * - ``spare_54_9``
+     - AO22
+     - OR of ``_0450_`` and ``spare_55_9``
+     - 7.2
+   * - ``spare_54_4``
+     - NAND2
+     - ``_218_`` and ``_125_`` of the APB bridge
+     - 13.4
+   * - ``spare_207_1``
+     - INV
+     - ``spare_54_4`` inverted
+     - 19.6
+   * - ``spare_213_9``
+     - AO22
+     - the register input, from ``spare_54_9``, ``spare_207_1``, ``_159_``,
+       ``_124_``
+     - 18.4
+
+An AO22 used as an OR takes each operand on both inputs of its pair, so no tie
+cell is needed. Free spares left: INV 427, BUF 214, NAND2 425, NOR2 427, AOI22
+214, OAI22 214, AO22 210. With a bound of 5 um in place of 60 the assignment
+stopped ("no free AO22 spare within 5.0 um ... the nearest, spare_213_9, is
+18.4 um away"), and with the prefix ``eco_fill`` against 1.1's netlist the
+logic difference stopped on ``eco_fill_0`` and seven more names.
+
+Stage times: spares 17 s, cells 6 s, scratch 57 s, route 24 s, splice 6 s,
+final 5 s, reports 33 s, GDS 216 s. The route comparison against 1.1::
+
+    nets added 9, removed 0, base nets rerouted 20
+    clock nets rerouted 0:
+    rerouted but not changed by the ECO 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own extraction)
+     - 1.1 (run 14)
+     - 1.2 (this run)
+   * - setup at SS, functional
+     - +115.7 ps
+     - +44.0 ps
+   * - worst path at SS
+     - ``request_write_data[0]`` to ``held_low_below[31]``
+     - ``request_address[7]`` to ``response_read_data[31]``
+   * - hold at SS, FF
+     - +47.5 ps, +18.5 ps
+     - +47.5 ps, +18.5 ps
+   * - cells
+     - 96,828
+     - 96,828
+
+The route went through several failed set-ups before this one. Keep-outs
+beside every clock wire on the whole die (143,263 blockages) kept the router
+in set-up for 20 minutes at 33 GB, and it was stopped. A top layer of M4 made
+the router take up and route anew the seven changed nets with wires on M5 and
+above; closing M5 to M7 by blockages round the change made it take them up
+too. Taps from the new pins to each net's nearest old pin, with the base
+wiring held, removed both. Two anchor pins on ``u_control_registers._1509_``
+failed (no access point on B1, end-of-line spacing on C) and are excluded.
+
+The router's own report of the scratch design still lists violations
+against the keep-outs and among held wires (special wires of held nets that
+touch a keep-out, and short stubs cut off round the tap pins). None lists a
+new or tap net against a base wire. The deck's DRC of the 1.2 layout has not
+run, so the layout is not known to be clean.
+
+Not run: the 1.2 sign-off, its frozen, equivalence and DRC checks, the sign-off
+parasitics, the clock report, views, the sink and arc comparisons against 1.1,
+the mask comparison and the spare picture.
