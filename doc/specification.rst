@@ -624,6 +624,50 @@ The picture is written by ``make doc/spares.png`` from the ECO's final DEF
 (``eco/spares_image.py``): spare cells in blue, the cells of the ``FILL`` change
 in red.
 
+Release 1.2 uses nine of these spares for ``FILL`` bit 31 (development build,
+run 15; not yet signed off). The logic difference is rewritten as gates of the
+spare types by ``eco/spare_map.py``, and each gate goes to the nearest free
+spare of its type, at most 60 um from the mean place of its drivers and loads.
+A used spare leaves its group's tie net; its unused spares stay tied. An
+``AO22x1`` used as a two-input OR takes each operand on both inputs of a pair,
+so no tie cell is needed.
+
+.. list-table:: Spares used by release 1.2 (run 15)
+   :header-rows: 1
+
+   * - Instance
+     - Type
+     - Computes
+   * - ``spare_58_4``, ``spare_58_3``
+     - ``NAND2x1``
+     - pairs of the bank manager's count bits [8:6]
+   * - ``spare_58_5``
+     - ``NOR2x1``
+     - count of 448 or more
+   * - ``spare_57_9``
+     - ``AO22x1``
+     - the base's own read-data terms of bit 31
+   * - ``spare_55_9``, ``spare_54_9``
+     - ``AO22x1``
+     - ORs of those terms with the new bit
+   * - ``spare_54_4``, ``spare_207_1``
+     - ``NAND2x1``, ``INVx1``
+     - the ``FILL`` address decode
+   * - ``spare_213_9``
+     - ``AO22x1``
+     - the input of ``response_read_data[31]``
+
+Free spares left after 1.2: 427 ``INVx1``, 214 ``BUFx2``, 425 ``NAND2x1``,
+427 ``NOR2x1``, 214 ``AOI22x1``, 214 ``OAI22x1`` and 210 ``AO22x1``.
+
+.. image:: spares_1_2.png
+   :width: 640
+   :alt: Release 1.2's layout from above, as the picture above, with the nine
+         spares that release 1.2 uses in green in the west strip
+
+``make doc/spares_1_2.png`` writes this picture from the 1.2 final DEF, with
+the used spares drawn 2 um larger so that they can be seen.
+
 This release has no spare flip-flops, since each would be a new clock sink. A
 later change that needs a flop gets one by a base-layer ECO: a scan flop is
 placed in a free site next to a register of the same clock gate, joined to that

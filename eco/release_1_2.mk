@@ -160,3 +160,7 @@ eco12-view-change: eco12-views eco-views
 # Release 1.1's sign-off as released, beside the project's own checks
 signoff-1.1:
 	$(MAKE) signoff
+
+# Picture of the spare groups with the spares that release 1.2 uses
+doc/spares_1_2.png: $(ECO12)/6_final.def eco/spares_image.py
+	python3 eco/spares_image.py $(ECO12)/6_final.def $@ $$(tclsh flow/lefs.tcl)

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Picture of the ECO's cells in a routed DEF: spares_image.py FINAL.def OUT.png LEF..
 
-Macros are dark grey, the base's standard cells light grey, the spare groups blue and the cells of the FILL logic
-red, at 3 pixels per um."""
+Macros are dark grey, the base's standard cells light grey, the spare groups blue, the cells of the FILL logic red
+and spares that drive a net (used by a later change) green with a 2 um margin, at 3 pixels per um."""
 import re
 import struct
 import sys
@@ -34,8 +34,10 @@ def fill(left, bottom, right, top, colour):
 
 
 components = re.findall(r"^\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M)
-counts = {"spare": 0, "fill": 0}
-layers = [[], [], [], []]
+nets = text[text.index("\nNETS "):]
+used = set(re.findall(r"\( (spare_\d+_\d+) Y \)", nets))
+counts = {"spare": 0, "fill": 0, "used": 0}
+layers = [[], [], [], [], []]
 for name, cell, x, y, orient in components:
     if cell.startswith(("FILLER", "TAPCELL")) or cell not in sizes:
         continue
@@ -43,7 +45,10 @@ for name, cell, x, y, orient in components:
     if orient in ("E", "W", "FE", "FW"):
         w, h = h, w
     box = (int(x) / units, int(y) / units, int(x) / units + w, int(y) / units + h)
-    if name.startswith("spare_"):
+    if name in used:
+        layers[4].append(((box[0] - 2, box[1] - 2, box[2] + 2, box[3] + 2), b"\x10\xb0\x30"))
+        counts["used"] += 1
+    elif name.startswith("spare_"):
         layers[2].append((box, b"\x20\x50\xe0"))
         counts["spare"] += 1
     elif name.startswith("eco_fill"):
@@ -66,4 +71,4 @@ def chunk(kind, data):
 with open(png_path, "wb") as out:
     out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
               + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-print(f"{png_path}: {counts['spare']} spare cells, {counts['fill']} cells of the FILL logic")
+print(f"{png_path}: {counts['spare']} other spare cells, {counts['used']} used, {counts['fill']} cells of the FILL logic")

@@ -105,6 +105,19 @@ touch a keep-out, and short stubs cut off round the tap pins). None lists a
 new or tap net against a base wire. The deck's DRC of the 1.2 layout has not
 run, so the layout is not known to be clean.
 
+The mask comparison (``make eco12-masks``, 6 minutes on four threads) found six
+of the GDS's 44 layers changed, all in the allowed set::
+
+    build/eco/6_final.gds against build/eco_1_2/6_final.gds: 44 layers, 6 differ, 0 of them outside the allowed set (M1 M2 M3 M4 V0 V1 V2 V3)
+    20/0      M2                     114       0  allowed
+    21/0      V1                      94       0  allowed
+    25/0      V2                     130       0  allowed
+    30/0      M3                     112       0  allowed
+    35/0      V3                     123       0  allowed
+    40/0      M4                      57       0  allowed
+
+No base layer, no M1 and nothing at V4 or above differs from 1.1.
+
 Not run: the 1.2 sign-off, its frozen, equivalence and DRC checks, the sign-off
-parasitics, the clock report, views, the sink and arc comparisons against 1.1,
-the mask comparison and the spare picture.
+parasitics, the clock report, views, and the sink and arc comparisons against
+1.1.
