@@ -2,12 +2,14 @@
 """Holds every wire of the base but the changed nets' while the router routes them.
 
   hold_nets.py scratch TECH.lef CELL.lef.. -- BASE.def ECO.def CHANGED.txt LOST.txt TRACKS SCRATCH.def REPORT
-      SCRATCH.def is ECO.def with every net outside CHANGED.txt made special, its wires written as special wires,
-      the wires of the nets in LOST.txt taken up, and routing blockages beside every clock wire on M1 to M4, TRACKS
-      tracks wide on each side. The blockages leave out the cells whose pins the ECO changed.
+                      [AVOIDED.txt]
+      SCRATCH.def is ECO.def with every base net held as special wiring, the nets in LOST.txt and the new nets
+      unrouted, and for each net that only gained pins a tap net NAME__tap from its new pins to its nearest old
+      pin not in AVOIDED.txt. Routing blockages stand beside every clock wire on M1 to M4, TRACKS tracks wide on
+      each side, within 10 um of the changed pins and outside a 0.5 um margin round each cell of a changed net.
   hold_nets.py splice ECO.def ROUTED_SCRATCH.def CHANGED.txt OUT.def
-      OUT.def is ECO.def with the changed nets' wiring taken from the routed scratch design. It stops if a changed
-      net's wiring on M5 and above, or on the vias that reach them, differs from ECO.def's.
+      OUT.def is ECO.def with the new and taken-up nets' wiring from the routed scratch design and each tap's
+      wiring added to its net. It stops if any of that wiring is on M5 or above, or on a via that reaches them.
 """
 import re
 import sys

@@ -1,6 +1,6 @@
-# Route of the nets whose pins changed, in a scratch design where every other net is held as special wires. The
-# scratch design closes M5 to M7 round the change and keeps new wires a track from clock wires. The top layer
-# stays M7 because the router takes up and routes anew every net with wire above its top layer.
+# Route of the new nets, the nets that lost pins and the taps of the nets that gained them, in a scratch design
+# where every base wire is held as special wiring and keep-outs hold new wires a track from clock wires. Nothing
+# routed here has wire above M4, so the router never takes up a held net to lower it.
 source flow/setup.tcl
 read_def $build/6_2_scratch.def
 source $rc_settings
