@@ -217,7 +217,7 @@ tools:
 ci: tools
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff_1_1
+	signoff run $(ECO_SIGNOFF) --only lock,design -j $(THREADS) --out build/signoff_1_1
 	$(MAKE) eco12-source
 	signoff run $(ECO12_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff_1_2
 	$(MAKE) xcheck

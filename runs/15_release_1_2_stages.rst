@@ -118,6 +118,13 @@ of the GDS's 44 layers changed, all in the allowed set::
 
 No base layer, no M1 and nothing at V4 or above differs from 1.1.
 
-Not run: the 1.2 sign-off, its frozen, equivalence and DRC checks, the sign-off
+The sign-off's frozen check alone (``signoff run ... --only frozen``, 546 s)
+passed 17 of 17 items against 1.1's final DEF, with ports, pins, pin order,
+outline, base layers and clock tree kept and M5 to M9 with V4 to V9 unchanged::
+
+    PASS  frozen       17 of 17 items passed, 546 s
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 29
+
+Not run: the rest of the 1.2 sign-off, its equivalence and DRC checks among it, the sign-off
 parasitics, the clock report, views, and the sink and arc comparisons against
 1.1.
