@@ -169,9 +169,9 @@ findings of the release 1.0 review that bear on its views are listed below.
      - 1.2's sinks are held within 1 ps and its arcs within 2 ps of 1.1's
        (``make eco12-clock-change``, ``eco12-view-change``); 1.1's coupling
        stays as released and listed.
-     - Not yet run on a 1.2 layout: the 1.2 views have not been built. The
-       bounds failed once on 1.0 against 1.1 (102 sinks over 1 ps,
-       ``rsp_data[36]`` +13 ps).
+     - Run 15, development build: sinks within 0.05 ps and arcs within
+       1.79 ps of 1.1's. The bounds failed once on 1.0 against 1.1 (102 sinks
+       over 1 ps, ``rsp_data[36]`` +13 ps).
    * - R15
      - The 1.1 route held only the clock nets, so the router moved 108 nets
        that the change did not touch.

@@ -588,6 +588,15 @@ given out 448 nodes or more (interface, patched copy). It is built as a
 metal-only change on release 1.1's spare cells: no cell or filler moves, the
 new logic is nine spare gates (one ``INVx1``, three ``NAND2x1``, one
 ``NOR2x1`` and four ``AO22x1``), and the route stops at M4 with every other
-net held. Its views have not been released: the sign-off of the 1.2 layout,
-its clock and arc comparisons against 1.1 and its mask comparison have not
-run yet, so nothing in this section changes what the chip reads from 1.1.
+net held. Its views have not been released, since the 1.2 layout has not been
+signed off, so the chip still reads 1.1's. On the development build (run 15)
+the 1.2 views differ from 1.1's as follows:
+
+- Masks: only M2, M3, M4, V1, V2 and V3 differ from 1.1's GDS. The base
+  layers, M1 and everything from V4 up are 1.1's.
+- Clock: every sink within 0.05 ps of 1.1's at SS and FF, insertion and skew
+  unchanged.
+- Timing models: every arc within 2 ps of 1.1's, at most +1.79 ps on
+  ``rsp_data[34]`` at SS. No port's arc belongs to the new logic, which ends at
+  an internal register.
+- Ports, pins, outline, placement and scan chains are 1.1's.

@@ -125,6 +125,40 @@ outline, base layers and clock tree kept and M5 to M9 with V4 to V9 unchanged::
     PASS  frozen       17 of 17 items passed, 546 s
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 29
 
-Not run: the rest of the 1.2 sign-off, its equivalence and DRC checks among it, the sign-off
-parasitics, the clock report, views, and the sink and arc comparisons against
-1.1.
+A second partial sign-off (``--only frozen,goals,equiv,routing,structure,
+placement,macros``) passed equiv (6 of 6, 398 s), frozen, placement (4 of 4)
+and macros (11 of 11); it was still running its other checks when this record
+was written. The project's own checks on the 1.2 layout, with sign-off's
+parasitics (extraction 1,452 s)::
+
+    ECO EQUIVALENCE PASS
+    clk      ss        19403    288.8    326.8    344.0     55.2          326.8
+    clk      ff        19403    194.7    228.0    242.6     47.9          228.0
+    ss: 19487 sinks, largest change +0.05 ps at u_control_registers.get_count[16]$_SDFFE_PP0P_/CLK (clk), 0 above 1.0 ps
+    ff: 19487 sinks, largest change +0.03 ps at u_control_registers.get_count[15]$_SDFFE_PP0P_/CLK (clk), 0 above 1.0 ps
+    rising_edge                  largest change   +1.79 (rsp_data[34] from clk), 8 arcs above 0.5
+    bound 2.0 ps, capacitance 0.1 fF: 0 arcs above, 0 more on excepted pins
+
+.. list-table:: Release 1.2 against 1.1, sign-off's parasitics
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run 14)
+     - 1.2 (this run)
+   * - clock insertion, latest sink, SS and FF
+     - 344.0 ps, 242.6 ps
+     - 344.0 ps, 242.6 ps
+   * - skew at SS and FF, SRAM pins included
+     - 55.2 ps, 47.9 ps
+     - 55.2 ps, 47.9 ps
+   * - largest sink change against 1.1, SS and FF
+     - (1.1 against 1.0: +3.40 ps, +2.59 ps)
+     - +0.05 ps, +0.03 ps (bound 1 ps)
+   * - largest arc change against 1.1, SS, TT, FF
+     - (1.1 against 1.0: +13.0 ps on ``rsp_data[36]``)
+     - +1.79, +1.33, +1.15 ps on ``rsp_data[34]`` (bound 2 ps)
+
+Not run: the rest of the 1.2 sign-off (DRC, LVS, timing, power, IR drop, the
+faults among them), the timing-model, abstract and pin-access checks of the 1.2
+views, the scan shift and floorplan checks, and a release run from a clean
+clone.
