@@ -206,7 +206,7 @@ def scratch(arguments):
     margin = 500
     windows = []
     for name in sorted(changed):
-        for instance, pin in pins_of(statements[name]):
+        for instance, pin in sorted(pins_of(statements[name])):
             if instance == "PIN":
                 continue
             master, x, y, orient = placed[instance.replace("\\", "")]
@@ -262,6 +262,7 @@ def scratch(arguments):
                 blockages.append((low_layer, (box.left, box.bottom, box.right, box.top)))
     clock_blockages = len(blockages)
 
+    blockages.sort()
     text = "".join(head)
     match = re.search(r"^SPECIALNETS (\d+) ;\n(.*?)^END SPECIALNETS\n", text, re.S | re.M)
     if not match:
@@ -315,6 +316,10 @@ def splice(arguments):
         if not wiring:
             sys.exit(f"the tap of {name} was not routed")
         base_text = statements[name].rstrip().rstrip(";").rstrip()
+        # a tap that lands on its pin where the net's own via stands draws that via again, which is a cut short
+        present = {" ".join(piece.split()) for piece in base_text.partition("+ ROUTED")[2].split(" NEW ")}
+        pieces = [piece for piece in wiring.split(" NEW ") if " ".join(piece.split()) not in present]
+        wiring = "\n    NEW ".join(" ".join(piece.split()) for piece in pieces)
         joiner = "\n    NEW " if "+ ROUTED" in base_text else "\n  + ROUTED "
         statements[name] = base_text + joiner + wiring + " ;\n"
     statements.update(routed)
