@@ -2,7 +2,10 @@ Run 15: release 1.2 stages on the development build
 ====================================================
 
 Commit 992bc00 on the development build, whose 1.0 and 1.1 layouts are run
-14's (the rebuilt 1.1 DEF equals its reference, ``b3f4343c...``). This is not
+14's (the rebuilt 1.1 DEF equals its reference, ``b3f4343c...``). Beside it, a
+new clone of a723a3d with an empty build folder ran ``make eco-gds`` and wrote a
+1.1 DEF with the same SHA-256, ``b3f4343c3b34...``, with the six tool versions
+of the reference. This is not
 a release run: it builds the 1.2 layout to GDS and stops there. The 1.2
 sign-off, parasitics, clock report and views did not run in this session.
 
