@@ -129,9 +129,26 @@ outline, base layers and clock tree kept and M5 to M9 with V4 to V9 unchanged::
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 29
 
 A second partial sign-off (``--only frozen,goals,equiv,routing,structure,
-placement,macros``) passed equiv (6 of 6, 398 s), frozen, placement (4 of 4)
-and macros (11 of 11); it was still running its other checks when this record
-was written. The project's own checks on the 1.2 layout, with sign-off's
+placement,macros``) passed equiv (6 of 6, 398 s), frozen, structure (7 of 7),
+placement (4 of 4) and macros (11 of 11), and failed routing on four cut
+shorts::
+
+    fail rules/Cut_Short/V1: 3 ... _4984_ at 31.617 71.433 um, u_bank_manager._071_ at 62.991 78.417 um, u_control_registers._0258_ at 33.561 74.061 um
+    fail rules/Cut_Short/V2: 1 ... u_control_registers._0258_ at 33.525 74.061 um
+
+Each was a tap that landed on its anchor pin at the net's own via and drew
+the same via again, since the scratch design had taken that via off the held
+copy. The splice now leaves out tap pieces that the net already has (89b34b8),
+and the scratch design is written in sorted order (two hash seeds gave the
+same file). The goals check failed only because a partial run measures no
+bench figure. On the fixed layout, ``--only frozen,routing`` passed::
+
+    PASS  frozen       17 of 17 items passed, 527 s
+    PASS  routing      6 of 6 items passed, 1154 s
+
+with ``router_violations`` 0 and ``nets_rerouted`` 29. The figures below up to
+the mask comparison come from the first layout; the rerun on the fixed layout
+is given after them. The project's own checks on the 1.2 layout, with sign-off's
 parasitics (extraction 1,452 s)::
 
     ECO EQUIVALENCE PASS
