@@ -178,7 +178,18 @@ parasitics (extraction 1,452 s)::
      - (1.1 against 1.0: +13.0 ps on ``rsp_data[36]``)
      - +1.79, +1.33, +1.15 ps on ``rsp_data[34]`` (bound 2 ps)
 
+On the first layout our scan shift (10 of 10 chains), floorplan (84 of 84),
+area (hold buffers 4.85%, SLVT 3.96%), timing-model (worst difference 0.86 ps)
+and abstract (15 of 15) checks passed on the 1.2 views.
+
+Rerun on the fixed layout (commit 89b34b8): sign-off parasitics (1,156 s),
+clock report, views, ECO equivalence, the sink and arc comparisons and the mask
+comparison gave the same results as above: ``ECO EQUIVALENCE PASS``, insertion
+344.0/242.6 ps and skew 55.2/47.9 ps, 0 sinks beyond 1 ps (largest +0.05 ps at
+SS, +0.03 ps at FF), 0 arcs beyond 2 ps (largest +1.79 ps), and six layers
+changed, none outside the allowed set. The scan, floorplan, area,
+timing-model and abstract checks were not rerun on it.
+
 Not run: the rest of the 1.2 sign-off (DRC, LVS, timing, power, IR drop, the
-faults among them), the timing-model, abstract and pin-access checks of the 1.2
-views, the scan shift and floorplan checks, and a release run from a clean
-clone.
+faults among them), the pin-access check of the 1.2 views, and a release run
+from a clean clone.
