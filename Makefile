@@ -19,7 +19,7 @@ LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all tools synth floorplan power scan place cts route final gds views clock-report check-area signoff \
     power-sources netlist check-floorplan early equivalence image image-routed ci model xcheck scan-shift parasitics \
-    clock-estimate reset-checks
+    clock-estimate reset-checks signoff-1.1
 
 all: place
 
@@ -146,15 +146,51 @@ clock-estimate: final
 check-area: final
 	FLOW_BUILD=$(BUILD) scripts/check_area
 
-# Release 1.1 (eco/release.mk): release 1.0's base rebuilt and held to its reference, the ECO, the views of both
-# releases side by side, then the whole sign-off of the 1.1 configuration in the background while the project's
-# own checks run on the ECO's layout. The views and the make targets that copy files into them come before the
-# sign-off, since its planted scan fault reads the views' netlist and the scan chains. Each check runs whatever the
-# others find; the sign-off's output follows the checks'.
+# Release 1.2, which main builds (eco/release_1_2.mk): release 1.0's base and release 1.1, each rebuilt and held to
+# its reference, the 1.2 ECO, the views of 1.2 and of 1.1 (which the comparisons read) side by side, then the
+# whole sign-off of the 1.2 configuration in the background while the project's own checks run on the 1.2 layout:
+# ECO equivalence, clock sinks and timing-model arcs against 1.1, the mask comparison, scan shift, floorplan,
+# area, timing-model, abstract and pin-access checks. The views come before the sign-off, since its planted scan
+# fault reads the 1.2 views' netlist and scan chains. Each check runs whatever the others find; the sign-off's
+# output follows the checks'.
+ECO12_FILES = python3 -c 'import json, sys; d = json.load(open("$(ECO12_SOURCE)/design.json")); print(" ".join(d["files"] if sys.argv[1] == "rtl" else d["bench"]["files"]))'
+ECO12_CHECK_BUILD = FLOW_BUILD=$(ECO12) FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def
+signoff: eco12-gds
+	@status=0; \
+	{ $(MAKE) xcheck RTL="$$($(ECO12_FILES) rtl)" && \
+	    $(MAKE) reset-checks RTL="$$($(ECO12_FILES) rtl)" BENCH="$$($(ECO12_FILES) bench)"; } \
+	    > $(ECO12)/reports/rtl_checks.log 2>&1 & \
+	rtl_checks=$$!; \
+	$(MAKE) -j 2 eco12-views eco-views || status=1; \
+	signoff run $(ECO12_SIGNOFF) -D build=$(ECO12) --out $(ECO12)/signoff -j 4 $(SIGNOFF_FLAGS) \
+	    > $(ECO12)/reports/signoff.log 2>&1 & \
+	signoff_run=$$!; \
+	$(MAKE) eco12-equivalence || status=1; \
+	$(MAKE) eco12-clock-change || status=1; \
+	$(MAKE) eco12-view-change || status=1; \
+	$(MAKE) eco12-masks || status=1; \
+	$(MAKE) scan-shift BUILD=$(ECO12) VIEWS=$(ECO12_VIEWS) || status=1; \
+	$(ECO12_CHECK_BUILD) PLACED_DEF=$(ECO12)/6_final.def scripts/check_floorplan || status=1; \
+	$(ECO12_CHECK_BUILD) ROUTED_DEF=$(ECO12)/6_final.def scripts/check_area || status=1; \
+	FLOW_BUILD=$(ECO12) scripts/check_timing_model || status=1; \
+	FLOW_BUILD=$(ECO12) scripts/check_abstract || status=1; \
+	$(MAKE) pin-access PIN_ACCESS_LEF=$(ECO12_VIEWS)/$(DESIGN).lef PIN_ACCESS_GDS=$(ECO12_VIEWS)/$(DESIGN).gds \
+	    PIN_ACCESS_BUILD=$(ECO12)/pin_access || status=1; \
+	wait $$rtl_checks || status=1; \
+	grep -h "XCHECK\|reset checks\|RESET CHECK" $(ECO12)/reports/rtl_checks.log; \
+	wait $$signoff_run || status=1; \
+	cat $(ECO12)/reports/signoff.log; \
+	exit $$status
+
+# Release 1.1 as released (eco/release.mk): release 1.0's base rebuilt and held to its reference, the ECO, the views
+# of both releases side by side, then the whole sign-off of the 1.1 configuration in the background while the
+# project's own checks run on the ECO's layout. The views and the make targets that copy files into them come
+# before the sign-off, since its planted scan fault reads the views' netlist and the scan chains. Each check runs
+# whatever the others find; the sign-off's output follows the checks'.
 # Release 1.0's own sign-off is make signoff-1.0.
 ECO_CHECK_BUILD = FLOW_BUILD=$(ECO) FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def
 ECO_FILES = python3 -c 'import json, sys; d = json.load(open("$(ECO_SOURCE)/design.json")); print(" ".join(d["files"] if sys.argv[1] == "rtl" else d["bench"]["files"]))'
-signoff: eco-gds
+signoff-1.1: eco-gds
 	@status=0; \
 	{ $(MAKE) xcheck RTL="$$($(ECO_FILES) rtl)" && \
 	    $(MAKE) reset-checks RTL="$$($(ECO_FILES) rtl)" BENCH="$$($(ECO_FILES) bench)"; } > $(ECO)/reports/rtl_checks.log 2>&1 & \

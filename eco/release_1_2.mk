@@ -13,7 +13,7 @@ ECO12_STAGE = FLOW_BUILD=$(ECO12) FLOW_THREADS=$(THREADS) FLOW_FATAL=$(FATAL_MES
 ECO12_RTL = $(filter-out %/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO12_SOURCE)/design.json"))["files"]))'))
 
 .PHONY: eco12-source eco12-base eco12-synth eco12-difference eco12-cells eco12-route eco12-final eco12-gds \
-    eco12-parasitics eco12-views eco12-equivalence eco12-clock-change eco12-view-change eco12-masks signoff-1.1
+    eco12-parasitics eco12-views eco12-equivalence eco12-clock-change eco12-view-change eco12-masks
 
 # Twice-patched copy of the sources, with design.json naming the copy
 eco12-source: $(ECO12_SOURCE)/design.json
@@ -156,10 +156,6 @@ eco12-view-change: eco12-views eco-views
 	    python3 eco/compare_views.py --max-ps 2 $(ECO_VIEWS)/$(DESIGN)_$$corner.lib \
 	        $(ECO12_VIEWS)/$(DESIGN)_$$corner.lib $(ECO12)/reports/view_change_$$corner.txt || status=1; \
 	done; exit $$status
-
-# Release 1.1's sign-off as released, beside the project's own checks
-signoff-1.1:
-	$(MAKE) signoff
 
 # Picture of the spare groups with the spares that release 1.2 uses
 doc/spares_1_2.png: $(ECO12)/6_final.def eco/spares_image.py
