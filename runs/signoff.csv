@@ -27,3 +27,17 @@ memtable_engine-1.1,setup_slack_ns,0.07256
 memtable_engine-1.1,synth_cells,77273
 memtable_engine-1.1,timed_endpoints,83934
 memtable_engine-1.1,wire_length_um,1.02505e+06
+memtable_engine-1.2,bench_cycles_per_op,15.99
+memtable_engine-1.2,cell_area_um2,14396.4
+memtable_engine-1.2,core_area_um2,69818.4
+memtable_engine-1.2,die_area_um2,72258.5
+memtable_engine-1.2,excepted_endpoints,1018
+memtable_engine-1.2,exceptions,15
+memtable_engine-1.2,hold_slack_ns,0.018013
+memtable_engine-1.2,max_delays_ns,1.072
+memtable_engine-1.2,period_ns,1.072
+memtable_engine-1.2,power_mw,113.588
+memtable_engine-1.2,setup_slack_ns,0.067898
+memtable_engine-1.2,synth_cells,77637
+memtable_engine-1.2,timed_endpoints,83934
+memtable_engine-1.2,wire_length_um,1.02546e+06
