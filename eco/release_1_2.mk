@@ -13,7 +13,7 @@ ECO12_STAGE = FLOW_BUILD=$(ECO12) FLOW_THREADS=$(THREADS) FLOW_FATAL=$(FATAL_MES
 ECO12_RTL = $(filter-out %/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO12_SOURCE)/design.json"))["files"]))'))
 
 .PHONY: eco12-source eco12-base eco12-synth eco12-difference eco12-cells eco12-route eco12-final eco12-gds \
-    eco12-parasitics eco12-views eco12-equivalence eco12-clock-change eco12-view-change eco12-masks
+    eco12-parasitics eco12-views eco12-equivalence eco12-clock-change eco12-view-change eco12-masks eco12-clock-spacing
 
 # Twice-patched copy of the sources, with design.json naming the copy
 eco12-source: $(ECO12_SOURCE)/design.json
@@ -160,3 +160,10 @@ eco12-view-change: eco12-views eco-views
 # Picture of the spare groups with the spares that release 1.2 uses
 doc/spares_1_2.png: $(ECO12)/6_final.def eco/spares_image.py
 	python3 eco/spares_image.py $(ECO12)/6_final.def $@ $$(tclsh flow/lefs.tcl)
+
+# Spacing of the new wires from the clock wires on M1 to M4, against the route's rule of one free track, and
+# whether each closer piece lies where the route set no keep-out. A measurement: it does not fail on a finding.
+eco12-clock-spacing: eco12-route
+	$(PYTHON_EXE) eco/clock_spacing.py $$(tclsh flow/lefs.tcl | cut -d' ' -f1) $(ECO)/6_final.def \
+	    $(ECO12)/6_final.def $(ECO12)/6_1_changed_nets.txt $(ECO12)/reports/clock_spacing.txt \
+	    --tracks $(ECO12_CLOCK_TRACKS) --lefs $$(tclsh flow/lefs.tcl | cut -d' ' -f2-)
