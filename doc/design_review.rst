@@ -169,9 +169,10 @@ findings of the release 1.0 review that bear on its views are listed below.
      - 1.2's sinks are held within 1 ps and its arcs within 2 ps of 1.1's
        (``make eco12-clock-change``, ``eco12-view-change``); 1.1's coupling
        stays as released and listed.
-     - Run 15, development build: sinks within 0.05 ps and arcs within
+     - Run 16, the release run of 1.2: sinks within 0.05 ps and arcs within
        1.79 ps of 1.1's. The bounds failed once on 1.0 against 1.1 (102 sinks
-       over 1 ps, ``rsp_data[36]`` +13 ps).
+       over 1 ps, ``rsp_data[36]`` +13 ps), and the sink bound again in the
+       fault entry ``sink_latency_shifted`` of run 16.
    * - R15
      - The 1.1 route held only the clock nets, so the router moved 108 nets
        that the change did not touch.
@@ -181,8 +182,10 @@ findings of the release 1.0 review that bear on its views are listed below.
        to its nearest old pin, so its wires are never taken up, and the route
        comparison fails on any rerouted net outside the change's list
        (``--listed-only``).
-     - Development build of 1.2: 20 base nets rerouted, all listed, no clock
-       net. The option failed once on 1.0 against 1.1 (108 nets).
+     - Run 16: 20 base nets rerouted, all listed, no clock net; the frozen
+       check's nets rerouted 29, the nets whose pins changed. The option failed
+       once on 1.0 against 1.1 (108 nets) and in the fault entry
+       ``unlisted_net_rerouted`` of run 16.
    * - R16
      - The build applied every ``eco/*.patch`` in sorted order, so a later
        release's patches would have entered 1.1's copy and broken its
@@ -190,8 +193,8 @@ findings of the release 1.0 review that bear on its views are listed below.
      - high
      - 1.1's patch list names its two patches; 1.2's stand in ``eco/1_2/``
        and apply after them in a copy of their own.
-     - The rebuilt 1.1 layout equals its reference (``make eco12-base`` on the
-       development build, after the change).
+     - The rebuilt 1.1 layout equals its reference in run 16 (``make
+       eco12-base``, from a fresh clone).
    * - R17
      - The clock, arc and route comparisons printed findings and exited 0,
        so no bound could fail a release.
@@ -199,8 +202,9 @@ findings of the release 1.0 review that bear on its views are listed below.
      - Each takes a bound or a list and exits non-zero beyond it; the mask
        comparison fails on any layer outside M1 to M4 and V0 to V3. Each has
        a fault entry in the 1.2 sign-off configuration.
-     - Each failed once on 1.0 against 1.1; the fault entries have not run in
-       a sign-off yet.
+     - Each failed once on 1.0 against 1.1, and the fault entries
+       ``sink_latency_shifted``, ``unlisted_net_rerouted`` and
+       ``held_layer_shape_added`` were caught in run 16.
    * - R18
      - The logic-difference script named every new cell ``eco_fill_*``, the
        names of 1.1's cells, so a second change would have joined base cells.
@@ -220,8 +224,10 @@ findings of the release 1.0 review that bear on its views are listed below.
        from clock wires is not held inside those windows. Nets that gained
        pins are routed by taps (R15), so the top layer is M4. Two old pins
        that a tap could not reach cleanly are excluded by a listed file.
-     - Development build of 1.2. The spacing inside the windows has not been
-       measured.
+     - ``make eco12-clock-spacing`` on run 16's layout: 5 of 806 new wire
+       pieces lie on the track next to a clock wire (18 nm on M3, 24 nm on
+       M4), all inside the windows; no clock sink moved by more than
+       0.05 ps.
    * - R20
      - Findings of the 1.1 review: the README gave run 13 for the release
        commit of 1.1, whose release run is run 14; the 1.0 table gave run
@@ -235,3 +241,22 @@ findings of the release 1.0 review that bear on its views are listed below.
        setup at SS). CI now also runs 1.2's lock, design and bench checks,
        and its time is recorded in run 15.
      - README; integration notes; run 15.
+   * - R21
+     - ``make signoff`` still built release 1.1 when the 1.2 stages were
+       done, and the 1.2 layout's own checks (scan shift, floorplan, area,
+       timing model, abstract, pin access) had run only by hand, on the first
+       1.2 layout, or not at all.
+     - medium
+     - ``make signoff`` builds 1.2 and runs every check of our own on the 1.2
+       layout and views beside the 1.2 sign-off; ``make signoff-1.1`` keeps
+       1.1's recipe as released.
+     - Run 16.
+   * - R22
+     - The kit's tool notes warn that a timing view written in a session with
+       several corners loaded gets the slow corner's delays at the fast
+       corner, which hides hold misses at the top.
+     - medium
+     - The views are written one corner a session (``flow/views.tcl`` loads
+       only ``VIEW_CORNER``), from constraints without ``set_driving_cell``.
+     - Read in the 1.2 views of the development build: ``rsp_data[36]`` clock
+       to output starts at 560.6 ps in the SS view and 340.8 ps in the FF view.

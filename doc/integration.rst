@@ -7,8 +7,10 @@ know to place, connect, time, power and test each copy. The port contract is in
 the interface document, and the design in the specification. The sections up to
 Scan describe release 1.0, with figures from run 09 in the run records, whose
 layout release 1.0 (run 10) repeats. Release 1.1 keeps all of it except what the
-last section, Release 1.1, lists. Its figures come from run 14, the release run
-of 1.1, and from run 13 before it, which built the same layout.
+section Release 1.1 lists. Its figures come from run 14, the release run
+of 1.1, and from run 13 before it, which built the same layout. Release 1.2,
+which ``make signoff`` now builds, keeps all of 1.1 except what the last
+section, Release 1.2, lists; its figures come from run 16, its release run.
 
 Views
 -----
@@ -580,23 +582,85 @@ wire above (1.13 to 5.00 fF, +10.6 ps), and ``FILL`` gates now load
 ``u_control_registers._0233_`` (3.04 to 7.39 fF, +25.2 ps at its driver) and
 ``u_control_registers._0235_`` (6.35 to 7.44 fF, +12.8 ps).
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 sets bit 31 of ``FILL``, ``NEARLY_FULL``, while the active bank has
-given out 448 nodes or more (interface, patched copy). It is built as a
-metal-only change on release 1.1's spare cells: no cell or filler moves, the
-new logic is nine spare gates (one ``INVx1``, three ``NAND2x1``, one
-``NOR2x1`` and four ``AO22x1``), and the route stops at M4 with every other
-net held. Its views have not been released, since the 1.2 layout has not been
-signed off, so the chip still reads 1.1's. On the development build (run 15)
-the 1.2 views differ from 1.1's as follows:
+given out 448 nodes or more (see the interface document of release 1.2). For
+the chip it is a drop-in replacement of 1.1 whose base-layer masks are 1.1's:
+nine of 1.1's spare gates are wired in by new wires and vias on M1 to M4, and
+no cell or filler is added, moved, removed or resized. The sign-off's frozen
+check holds the ports, pins, pin order, outline, base layers, clock tree and
+the layers M5 to M9 with their vias to 1.1's final DEF in run 16. ``make
+eco12-views`` writes the views into ``build/eco_1_2/views`` under the same
+names.
 
-- Masks: only M2, M3, M4, V1, V2 and V3 differ from 1.1's GDS. The base
-  layers, M1 and everything from V4 up are 1.1's.
-- Clock: every sink within 0.05 ps of 1.1's at SS and FF, insertion and skew
-  unchanged.
-- Timing models: every arc within 2 ps of 1.1's, at most +1.79 ps on
-  ``rsp_data[34]`` at SS. No port's arc belongs to the new logic, which ends at
-  an internal register.
-- Ports, pins, outline, placement and scan chains are 1.1's.
+.. list-table:: Views of 1.2 against 1.1 (run 16)
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - LEF, SDC, scan chains
+     - unchanged, byte for byte
+   * - GDS
+     - six layers differ from 1.1's: M2 (114 shapes in the XOR), V1 (94), V2
+       (130), M3 (112), V3 (123) and M4 (57); the base layers, M1, V0 and
+       everything from V4 up are 1.1's, so only those six masks are made
+       again
+   * - Netlist
+     - the same cells; nine spares (``spare_54_4``, ``spare_54_9``,
+       ``spare_55_9``, ``spare_57_9``, ``spare_58_3``, ``spare_58_4``,
+       ``spare_58_5``, ``spare_207_1``, ``spare_213_9``) take new inputs and
+       drive nine new nets, and the D input of
+       ``u_apb_bridge.response_read_data[31]`` takes the last of them
+   * - SPEF
+     - 9 new nets and 20 of 1.1's nets whose pins changed (13 gained pins, 7
+       tie nets lost them); no other net and no clock net was rerouted
+   * - Liberty
+     - every arc within 2 ps of 1.1's, as listed below
+   * - Clock report
+     - equal to 1.1's: insertion 344.0 ps at SS and 242.6 ps at FF, skew 55.2
+       and 47.9 ps; every sink within 0.05 ps of 1.1's at SS and 0.03 ps at FF
+
+Timing-model arcs that moved by more than 0.5 ps (``make eco12-view-change``;
+positive is later in 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS
+     - TT
+     - FF
+   * - ``rsp_data[34]`` clock to output
+     - +1.79 ps
+     - +1.32 to +1.33 ps
+     - +1.11 to +1.15 ps
+   * - ``rsp_data[15]`` clock to output
+     - -1.41 to -1.57 ps
+     - -0.88 to -1.01 ps
+     - -0.67 to -0.76 ps
+   * - ``rsp_data[99]``, ``rsp_data[37]`` clock to output
+     - +0.55 to +0.61 ps
+     - under 0.5 ps
+     - under 0.5 ps
+   * - setup, hold, clock tree paths, capacitances, minimum period and pulse
+       width
+     - under 0.1 ps
+     - under 0.1 ps
+     - under 0.1 ps
+
+No port's arc belongs to the new logic, which ends at an internal register.
+The moves above were not traced net by net, since none reaches the bound of
+2 ps; their cause is not known. A chip that kept to the port budgets of the interface needs nothing new.
+The 1.1 coupling (``rsp_data[36]`` 13 ps later than 1.0, 68 sinks up to
+3.4 ps later) stays as released.
+
+The new path itself is inside the block: setup at SS fell from +72.6 to
++67.9 ps, and it ends at ``u_apb_bridge.response_read_data[31]``. Hold, power
+at TT on the workload (113.6 mW) and the static IR drop (1.75% on ``VDD``,
+2.11% on ``VSS``) are 1.1's at the figures' precision (run 16). The project's
+checks of the 1.2 layout and views in run 16 are listed in the run's record;
+among them, pin access on the 1.2 abstract (trial top as in Routing over the
+block) found 9,028 access points, 0 violations and 753 of 753 nets joined, as
+for 1.1.

@@ -624,15 +624,16 @@ The picture is written by ``make doc/spares.png`` from the ECO's final DEF
 (``eco/spares_image.py``): spare cells in blue, the cells of the ``FILL`` change
 in red.
 
-Release 1.2 uses nine of these spares for ``FILL`` bit 31 (development build,
-run 15; not yet signed off). The logic difference is rewritten as gates of the
+Release 1.2 uses nine of these spares for ``FILL`` bit 31 (run 16, the
+release run of 1.2; the same layout as the development build of run 15 after
+its fix). The logic difference is rewritten as gates of the
 spare types by ``eco/spare_map.py``, and each gate goes to the nearest free
 spare of its type, at most 60 um from the mean place of its drivers and loads.
 A used spare leaves its group's tie net; its unused spares stay tied. An
 ``AO22x1`` used as a two-input OR takes each operand on both inputs of a pair,
 so no tie cell is needed.
 
-.. list-table:: Spares used by release 1.2 (run 15)
+.. list-table:: Spares used by release 1.2 (run 16)
    :header-rows: 1
 
    * - Instance

@@ -661,8 +661,9 @@ The same sign-off reached 100% of lines (1,018 of 1,018) and 99.75% of branches
 Seen to fail: ``tests/cases/nearly_full_threshold.patch`` makes ``NEARLY_FULL``
 take count bits [8:7] only, so that it rises at 384 nodes. The sign-off
 configuration of release 1.2 lists it as a fault that the bench check must
-catch, and we have not run that faults check. We built the bench by hand on a
-copy with the patch applied, in Verilator with the kit's sequential cell models,
+catch, and the faults check of run 16 caught it (``last_nodes``, seed 4, at
+cycle 8,832). Before that we built the bench by hand on a copy with the patch
+applied, in Verilator with the kit's sequential cell models,
 and three runs failed:
 
 .. list-table::

@@ -133,6 +133,16 @@ block. Area is the cell area without taps, fillers and macros.
      - not judged
      - 14,396
 
-Rows 12 to 14 are release 1.1, an ECO on the layout of run 10: its overflow is
-the base's global route, since the ECO routes only the changed nets.
+   * - `16 <16_release_1_2.rst>`_
+     - release 1.2, sign-off with the release bars, PASS
+     - +67.9
+     - 0
+     - +18.0
+     - 1 edge (base)
+     - 0
+     - 14,396
+
+Rows 12 to 14 are release 1.1, an ECO on the layout of run 10, and rows 15
+and 16 release 1.2, a metal-only ECO on the layout of run 14: their overflow is
+the base's global route, since the ECOs route only the changed nets.
 
