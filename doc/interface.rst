@@ -317,6 +317,13 @@ where ``apb_pready`` is low, and for writes and errors.
      - read
      - 0
      - runs whose last beat was taken, modulo 2^32
+   * - 0x024
+     - ``FILL``
+     - read
+     - 0
+     - bits [8:0]: nodes given out in the active bank, 0 to 511. Bit 31,
+       ``NEARLY_FULL``: 1 while bits [8:6] are all 1 (448 nodes or more).
+       Bits [30:9] read 0.
 
 The held low word is 1 after a core reset, the low word of the counter's reset
 value. A read of ``SEQUENCE_LOW`` returns the counter's low word, not the held
@@ -346,6 +353,34 @@ value.
 
 After a core reset bank 0 is active and banks 1 to 3 are empty, so ``STATUS``
 reads 0x00000001.
+
+``FILL`` counts the nodes that the active bank has given out. A put or delete
+is given its node when it leaves the engine's input register for the bank, one
+or more cycles after it is accepted, so ``FILL`` can lag the accepted puts by
+the commands still in that register. The count rises by one for each such put
+or delete and never falls while the bank stays active. It reaches 511 when the
+last node is given out, and reads 511 until every put of the bank is linked. In
+the cycle in which the bank freezes it returns to 0, and it stays 0 while puts
+wait for an empty bank (``STATUS`` bit 31) and after the next bank becomes
+active, until that bank gives out its first node. A core reset clears it. A
+``SEQUENCE_HIGH`` load is taken only while the active bank has given out no
+node, so ``FILL`` reads 0 before and after it. Like ``STATUS``, ``FILL`` is
+sampled once in ``clk`` while the access crosses, so a read returns the count
+of a cycle between the start of the access and ``apb_pready``.
+
+``FILL`` bit 31, ``NEARLY_FULL``, tells the controller that the active bank is
+close to freezing without a compare of the count: it reads 1 while the count in
+bits [8:0] is 448 or more, that is while bits [8:6] are all 1, and 0 otherwise.
+It is taken from the same count in the same read, so a read never returns a
+count of 448 or more with the bit at 0, or a lower count with it at 1. The bit
+rises with the count's step from 447 to 448, when the bank's 448th node is
+given out, and stays 1 while the count rises to 511 and while the bank waits for
+its puts to be linked. It falls in the cycle in which the bank freezes, when the
+count returns to 0, and stays 0 while puts wait for an empty bank (``STATUS``
+bit 31) and while the next bank gives out its first 447 nodes. A core reset
+clears it. A ``SEQUENCE_HIGH`` load is taken only while the active bank has
+given out no node, so the bit reads 0 before and after it. A write to ``FILL``
+completes with ``apb_pslverr`` high and changes nothing, bit 31 included.
 
 Scan ports
 ----------

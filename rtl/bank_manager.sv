@@ -19,6 +19,7 @@ module bank_manager
   output logic active_valid,
   output logic put_slot,
   output logic [NODE_BITS-1:0] put_node,
+  output logic [NODE_BITS-1:0] nodes_given,
   output logic [BANKS-1:0] searchable,
   output logic [BANKS-1:0] bank_live,
   output logic banks_unused,
@@ -59,6 +60,7 @@ module bank_manager
   assign any_flushing = |flushing_banks;
   assign put_slot = active_valid && allocated != LAST_NODE;
   assign put_node = allocated + NODE_BITS'(1);
+  assign nodes_given = allocated;
   assign next_bank = active_bank + 2'd1;
 
   // Rotation and flush decisions

@@ -18,6 +18,7 @@ module control_registers
   // engine state
   input  logic [2:0] bank_state [BANKS],
   input  logic [1:0] active_bank,
+  input  logic [NODE_BITS-1:0] nodes_given,
   input  logic [NUM_CONTEXTS-1:0] context_busy,
   input  logic put_waiting,
   input  logic banks_unused,
@@ -46,6 +47,7 @@ module control_registers
   localparam logic [9:0] ADDRESS_PUT_COUNT = 10'h006;
   localparam logic [9:0] ADDRESS_GET_COUNT = 10'h007;
   localparam logic [9:0] ADDRESS_RUN_COUNT = 10'h008;
+  localparam logic [9:0] ADDRESS_FILL = 10'h009;
 
   localparam logic [31:0] ENGINE_ID = 32'h4C53_4D01;
 
@@ -59,8 +61,11 @@ module control_registers
   logic [31:0] status;
   logic write_access;
   logic sequence_idle;
+  logic nearly_full;
 
   assign write_access = access && access_write;
+  // FILL bit 31: the active bank has given out 448 nodes or more
+  assign nearly_full = &nodes_given[NODE_BITS-1:NODE_BITS-3];
   assign sequence_idle = banks_unused && context_busy == '0;
 
   // STATUS word
@@ -115,6 +120,10 @@ module control_registers
       end
       ADDRESS_RUN_COUNT: begin
         access_read_data = run_count;
+        access_error = access_write;
+      end
+      ADDRESS_FILL: begin
+        access_read_data = {nearly_full, {(31 - NODE_BITS){1'b0}}, nodes_given};
         access_error = access_write;
       end
       default: begin

@@ -218,6 +218,7 @@ module memtable_engine
   logic active_valid;
   logic put_slot;
   logic [NODE_BITS-1:0] put_node;
+  logic [NODE_BITS-1:0] nodes_given;
   logic [BANKS-1:0] searchable;
   logic [BANKS-1:0] bank_live;
   logic banks_unused;
@@ -368,6 +369,7 @@ module memtable_engine
     .active_valid(active_valid),
     .put_slot(put_slot),
     .put_node(put_node),
+    .nodes_given(nodes_given),
     .searchable(searchable),
     .bank_live(bank_live),
     .banks_unused(banks_unused),
@@ -482,6 +484,7 @@ module memtable_engine
     .access_error(access_error),
     .bank_state(bank_state),
     .active_bank(active_bank),
+    .nodes_given(nodes_given),
     .context_busy(context_busy),
     .put_waiting(put_waiting),
     .banks_unused(banks_unused),
