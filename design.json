@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.072,
-      "target_ns": 1.072
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     },
     {
       "port": "apb_clk",

@@ -1,7 +1,7 @@
 # Functional mode of memtable_engine (ps, fF)
 
 # Core clock
-create_clock -name clk -period 1072 [get_ports clk]
+create_clock -name clk -period 937.5 [get_ports clk]
 set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -32,21 +32,21 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_clk]
 
 # Command port, west edge
-set_input_delay {*}$core -max 480 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$core -max 420 [get_ports {cmd_valid cmd_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data[*]}]
-set_output_delay {*}$core -max 480 [get_ports cmd_ready]
+set_output_delay {*}$core -max 420 [get_ports cmd_ready]
 set_output_delay {*}$core -min 0 [get_ports cmd_ready]
 
 # Response port, west edge
-set_input_delay {*}$core -max 480 [get_ports rsp_ready]
+set_input_delay {*}$core -max 420 [get_ports rsp_ready]
 set_input_delay {*}$core -min 0 [get_ports rsp_ready]
-set_output_delay {*}$core -max 480 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$core -max 420 [get_ports {rsp_valid rsp_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {rsp_valid rsp_data[*]}]
 
 # Flush stream, east edge
-set_input_delay {*}$core -max 540 [get_ports flush_tready]
+set_input_delay {*}$core -max 472.5 [get_ports flush_tready]
 set_input_delay {*}$core -min 0 [get_ports flush_tready]
-set_output_delay {*}$core -max 540 [get_ports {flush_tvalid flush_tdata[*] flush_tlast}]
+set_output_delay {*}$core -max 472.5 [get_ports {flush_tvalid flush_tdata[*] flush_tlast}]
 set_output_delay {*}$core -min 0 [get_ports {flush_tvalid flush_tdata[*] flush_tlast}]
 
 # APB completer, south edge
@@ -57,11 +57,11 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr
 
 # Scan ports, at the shift mode's share of the period. Here scan_en holds the chains off; the flow, which leaves
 # scan_en free, times them with these budgets.
-set_input_delay {*}$core -max 430 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+set_input_delay {*}$core -max 375 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8]}]
-set_output_delay {*}$core -max 430 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+set_output_delay {*}$core -max 375 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
     scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
     scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
@@ -80,13 +80,13 @@ set_input_delay {*}$apb 0 [get_ports apb_rst_n]
 
 # Both resets assert asynchronously and release through a two-stage synchronizer in their own clock. One core period
 # bounds the release at the synchronizer, and removal is left to the synchronizer.
-set_max_delay 1072 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # The APB bridge hands requests to the core and acknowledges back over two-flop synchronizers in a four-phase
 # handshake, and holds address and data stable while a request is up. Every path between the clocks is bounded
 # by one core period, and hold is left to the handshake.
-set_max_delay 1072 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 1072 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

@@ -55,13 +55,13 @@ set_input_delay {*}$apb 0 [get_ports apb_rst_n]
 
 # Both resets assert asynchronously and release through a two-stage synchronizer in their own clock. One core period
 # bounds the release at the synchronizer, and removal is left to the synchronizer.
-set_max_delay 1072 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # The APB bridge's request and acknowledge cross between the clocks through two-flop synchronizers. While scan_en
 # is high every flop takes SI, so these functional paths carry nothing; they keep the functional mode's bound of one
 # core period, and hold is left to the handshake as there.
-set_max_delay 1072 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 1072 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

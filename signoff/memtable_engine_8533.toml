@@ -1,4 +1,4 @@
-include = "signoff/memtable_engine.limits.toml"
+include = "signoff/memtable_engine_8533.limits.toml"
 design = "design.json"
 
 # The flow's build folder and the layout to judge; the flow's ECO stage names the filled layout before the ECO
@@ -29,7 +29,7 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.375]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -117,6 +117,19 @@ build = "tclsh tests/cases/scan_chain_broken.tcl"
 needs = ["build/flow/views/memtable_engine.v", "build/flow/scan_chains.txt"]
 command = "make scan-shift"
 says = "9 passed, 1 failed"
+
+# The bench must see NEARLY_FULL rise at the wrong count
+[[fault]]
+patch = "tests/cases/nearly_full_threshold.patch"
+fails = "bench"
+
+# The pin check must see a pin that moved from where release 1.2 has it
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/cases/pin_moved.py build/flow/views/memtable_engine.lef build/flow/views/memtable_engine.lef"
+needs = ["build/flow/views/memtable_engine.lef"]
+command = "scripts/check_pins signoff/pins_release_1_2.txt build/flow/views/memtable_engine.lef"
+says = "PIN CHECK FAIL"
 
 # Power sources, written by scripts/power_sources from the routed DEF: run it again when the grid or the die
 # changes. Each rail's bumps stand on a 50 um grid and land on its M9 straps as 16 um pads.
