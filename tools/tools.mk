@@ -25,10 +25,3 @@ FOUR_STATE_SIM = poppy sim -nospecify -v $(FLOW_HOME)/platforms/asap7/verilog/st
 
 # Four-state simulation of the scan shift through the routed netlist, with the kit's cell models
 SCAN_SHIFT_SIM = poppy sim -nospecify --threads 4 --build-threads 4
-
-# Versions of the three flow tools as KEY VERSION lines, which release 1.1 holds its base to
-FLOW_TOOL_VERSIONS = printf '%s %s\n' synthesis "$$(gatesyn --version 2>&1 | head -n 1)" \
-    layout "$$(laypnr -version 2>&1 | head -n 1)" equivalence "$$(eqcheck --version 2>&1 | head -n 1)"
-
-# Register inputs whose logic differs between two netlists, by the equivalence tool
-ECO_DIFFERENCE = tools/eco_difference
