@@ -3,9 +3,10 @@
 include tools/tools.mk
 
 DESIGN := memtable_engine
+LEVEL := memtable_engine_8533
 BUILD := build/flow
 THREADS := 8
-SIGNOFF := signoff/$(DESIGN).toml
+SIGNOFF := signoff/$(LEVEL).toml
 
 # RTL as design.json lists it, else every file in rtl/
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
@@ -19,7 +20,8 @@ LAYOUT_INPUTS := $(SETTINGS) flow/setup.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all tools synth floorplan power scan place cts route final gds views clock-report check-area signoff \
     power-sources netlist check-floorplan early equivalence image image-routed ci model xcheck scan-shift parasitics \
-    clock-estimate reset-checks signoff-1.1
+    clock-estimate reset-checks check-pins path-classes signoff-1.0 signoff-1.1 signoff-1.2 \
+    layout-1.0 layout-1.1 layout-1.2
 
 all: place
 
@@ -55,7 +57,7 @@ place: scan
 	@FLOW_FROM=3_2_scan_stitch FLOW_TO=3_3_global FLOW_PASS=second \
 	    $(STAGE) 3_3_global "$(BUILD)/3_2_scan_stitch.odb flow/global_place.tcl $(LAYOUT_INPUTS)" \
 	    "$(BUILD)/3_3_global.odb $(BUILD)/3_3_global.def" $(LAYOUT) flow/global_place.tcl
-	@$(STAGE) 3_4_place "$(BUILD)/3_3_global.odb flow/detail_place.tcl $(LAYOUT_INPUTS)" \
+	@$(STAGE) 3_4_place "$(BUILD)/3_3_global.odb flow/detail_place.tcl flow/spares.tcl $(LAYOUT_INPUTS)" \
 	    "$(BUILD)/3_4_place.odb $(BUILD)/3_4_place.def" $(LAYOUT) flow/detail_place.tcl
 	@$(STAGE) 3_5_report "$(BUILD)/3_4_place.odb flow/report_place.tcl $(LAYOUT_INPUTS)" \
 	    "$(BUILD)/reports/3_place.summary" $(LAYOUT) flow/report_place.tcl
@@ -146,73 +148,43 @@ clock-estimate: final
 check-area: final
 	FLOW_BUILD=$(BUILD) scripts/check_area
 
-# Release 1.2, which main builds (eco/release_1_2.mk): release 1.0's base and release 1.1, each rebuilt and held to
-# its reference, the 1.2 ECO, the views of 1.2 and of 1.1 (which the comparisons read) side by side, then the
-# whole sign-off of the 1.2 configuration in the background while the project's own checks run on the 1.2 layout:
-# ECO equivalence, clock sinks and timing-model arcs against 1.1, the mask comparison, scan shift, floorplan,
-# area, timing-model, abstract and pin-access checks. The views come before the sign-off, since its planted scan
-# fault reads the 1.2 views' netlist and scan chains. Each check runs whatever the others find; the sign-off's
-# output follows the checks'.
-ECO12_FILES = python3 -c 'import json, sys; d = json.load(open("$(ECO12_SOURCE)/design.json")); print(" ".join(d["files"] if sys.argv[1] == "rtl" else d["bench"]["files"]))'
-ECO12_CHECK_BUILD = FLOW_BUILD=$(ECO12) FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def
-signoff: eco12-gds
+# Release 2.0: every stage whose inputs changed, the views, the whole sign-off in the background, and beside it
+# every check of our own on the final layout. The views come before the sign-off, since its planted scan fault
+# reads the views' netlist and scan chains. Each check runs whatever the others find; the sign-off's output
+# follows the checks'.
+signoff: gds
 	@status=0; \
-	{ $(MAKE) xcheck RTL="$$($(ECO12_FILES) rtl)" && \
-	    $(MAKE) reset-checks RTL="$$($(ECO12_FILES) rtl)" BENCH="$$($(ECO12_FILES) bench)"; } \
-	    > $(ECO12)/reports/rtl_checks.log 2>&1 & \
+	{ $(MAKE) xcheck && $(MAKE) reset-checks; } > $(BUILD)/reports/rtl_checks.log 2>&1 & \
 	rtl_checks=$$!; \
-	$(MAKE) -j 2 eco12-views eco-views || status=1; \
-	signoff run $(ECO12_SIGNOFF) -D build=$(ECO12) --out $(ECO12)/signoff -j 4 $(SIGNOFF_FLAGS) \
-	    > $(ECO12)/reports/signoff.log 2>&1 & \
+	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff -j 4 $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/reports/signoff.log 2>&1 & \
 	signoff_run=$$!; \
-	$(MAKE) eco12-equivalence || status=1; \
-	$(MAKE) eco12-clock-change || status=1; \
-	$(MAKE) eco12-view-change || status=1; \
-	$(MAKE) eco12-masks || status=1; \
-	$(MAKE) scan-shift BUILD=$(ECO12) VIEWS=$(ECO12_VIEWS) || status=1; \
-	$(ECO12_CHECK_BUILD) PLACED_DEF=$(ECO12)/6_final.def scripts/check_floorplan || status=1; \
-	$(ECO12_CHECK_BUILD) ROUTED_DEF=$(ECO12)/6_final.def scripts/check_area || status=1; \
-	FLOW_BUILD=$(ECO12) scripts/check_timing_model || status=1; \
-	FLOW_BUILD=$(ECO12) scripts/check_abstract || status=1; \
-	$(MAKE) pin-access PIN_ACCESS_LEF=$(ECO12_VIEWS)/$(DESIGN).lef PIN_ACCESS_GDS=$(ECO12_VIEWS)/$(DESIGN).gds \
-	    PIN_ACCESS_BUILD=$(ECO12)/pin_access || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	FLOW_BUILD=$(BUILD) PLACED_DEF=$(BUILD)/6_final.def scripts/check_floorplan || status=1; \
+	FLOW_BUILD=$(BUILD) scripts/check_area || status=1; \
+	FLOW_BUILD=$(BUILD) scripts/check_timing_model || status=1; \
+	FLOW_BUILD=$(BUILD) scripts/check_abstract || status=1; \
+	$(MAKE) check-pins || status=1; \
+	$(MAKE) pin-access || status=1; \
 	wait $$rtl_checks || status=1; \
-	grep -h "XCHECK\|reset checks\|RESET CHECK" $(ECO12)/reports/rtl_checks.log; \
+	grep -h "XCHECK\|reset checks\|RESET CHECK" $(BUILD)/reports/rtl_checks.log; \
 	wait $$signoff_run || status=1; \
-	cat $(ECO12)/reports/signoff.log; \
+	cat $(BUILD)/reports/signoff.log; \
 	exit $$status
 
-# Release 1.1 as released (eco/release.mk): release 1.0's base rebuilt and held to its reference, the ECO, the views
-# of both releases side by side, then the whole sign-off of the 1.1 configuration in the background while the
-# project's own checks run on the ECO's layout. The views and the make targets that copy files into them come
-# before the sign-off, since its planted scan fault reads the views' netlist and the scan chains. Each check runs
-# whatever the others find; the sign-off's output follows the checks'.
-# Release 1.0's own sign-off is make signoff-1.0.
-ECO_CHECK_BUILD = FLOW_BUILD=$(ECO) FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def
-ECO_FILES = python3 -c 'import json, sys; d = json.load(open("$(ECO_SOURCE)/design.json")); print(" ".join(d["files"] if sys.argv[1] == "rtl" else d["bench"]["files"]))'
-signoff-1.1: eco-gds
-	@status=0; \
-	{ $(MAKE) xcheck RTL="$$($(ECO_FILES) rtl)" && \
-	    $(MAKE) reset-checks RTL="$$($(ECO_FILES) rtl)" BENCH="$$($(ECO_FILES) bench)"; } > $(ECO)/reports/rtl_checks.log 2>&1 & \
-	rtl_checks=$$!; \
-	$(MAKE) -j 2 eco-views views || status=1; \
-	$(MAKE) eco-equivalence || status=1; \
-	$(MAKE) eco-clock-change || status=1; \
-	$(MAKE) eco-view-change || status=1; \
-	signoff run $(ECO_SIGNOFF) -D build=$(ECO) --out $(ECO)/signoff -j 4 $(SIGNOFF_FLAGS) > $(ECO)/reports/signoff.log 2>&1 & \
-	signoff_run=$$!; \
-	$(MAKE) scan-shift BUILD=$(ECO) VIEWS=$(ECO_VIEWS) || status=1; \
-	$(ECO_CHECK_BUILD) PLACED_DEF=$(ECO)/6_final.def scripts/check_floorplan || status=1; \
-	$(ECO_CHECK_BUILD) ROUTED_DEF=$(ECO)/6_final.def scripts/check_area || status=1; \
-	FLOW_BUILD=$(ECO) scripts/check_timing_model || status=1; \
-	FLOW_BUILD=$(ECO) scripts/check_abstract || status=1; \
-	$(MAKE) pin-access PIN_ACCESS_LEF=$(ECO_VIEWS)/$(DESIGN).lef PIN_ACCESS_GDS=$(ECO_VIEWS)/$(DESIGN).gds \
-	    PIN_ACCESS_BUILD=$(ECO)/pin_access || status=1; \
-	wait $$rtl_checks || status=1; \
-	grep -h "XCHECK\|reset checks\|RESET CHECK" $(ECO)/reports/rtl_checks.log; \
-	wait $$signoff_run || status=1; \
-	cat $(ECO)/reports/signoff.log; \
-	exit $$status
+# Pins and outline of the abstract against release 1.2's, so that this grade drops into the same slots
+check-pins: views
+	scripts/check_pins signoff/pins_release_1_2.txt $(VIEWS)/$(DESIGN).lef
+
+# Releases of the 933 MHz grade, each from its release commit in build/release_VERSION (signoff/releases.txt):
+# make signoff-1.2 gives its views, checks and whole sign-off as released, and make layout-1.2 rebuilds its final
+# layout and holds the DEF to the release's
+signoff-1.0 signoff-1.1 signoff-1.2:
+	scripts/release $(@:signoff-%=%) signoff
+
+layout-1.0 layout-1.1 layout-1.2:
+	scripts/release $(@:layout-%=%) layout
 
 # Power sources of the sign-off configuration, from the routed grid
 power-sources: final
@@ -233,6 +205,18 @@ equivalence: netlist
 	@$(STAGE) 3_7_equivalence "$(BUILD)/3_4_place_equivalence.v $(BUILD)/1_synth.v $(SYNTH_RTL) $(EQUIVALENCE)" \
 	    "$(BUILD)/equivalence/report.json" $(EQUIVALENCE) $(BUILD) $(BUILD)/3_4_place_equivalence.v $(SYNTH_RTL)
 
+# Worst setup path of each class at SS, in both modes: on the placed layout, and with PATH_STAGE=6_final on the
+# final one with the sign-off parasitics
+PATH_STAGE ?= 3_4_place
+path-classes: place
+	@for mode in func shift; do \
+	    PATH_STAGE=$(PATH_STAGE) PATH_MODE=$$mode FLOW_BUILD=$(BUILD) \
+	        $(if $(filter 6_final,$(PATH_STAGE)),PATH_PARASITICS=$(FINAL_PARASITICS)/parasitics) \
+	        $(LAYOUT) flow/path_classes.tcl > $(BUILD)/logs/path_classes_$(PATH_STAGE)_$$mode.log 2>&1 \
+	        || { tail -n 20 $(BUILD)/logs/path_classes_$(PATH_STAGE)_$$mode.log; exit 1; }; \
+	    echo "$$mode:"; cat $(BUILD)/reports/path_classes_$(PATH_STAGE)_$$mode.txt; \
+	done
+
 # Picture of the placed layout
 image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/3_4_place.def IMAGE_FILE=$(BUILD)/$(DESIGN)_placed.png \
@@ -252,10 +236,6 @@ tools:
 
 ci: tools
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
-	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF) --only lock,design -j $(THREADS) --out build/signoff_1_1
-	$(MAKE) eco12-source
-	signoff run $(ECO12_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff_1_2
 	$(MAKE) xcheck
 	$(MAKE) reset-checks
 	$(MAKE) place
@@ -304,6 +284,4 @@ doc/layout.png: $(BUILD)/6_final.def flow/image.tcl
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/readme_image.log 2>&1
 
 
-include eco/release.mk
 include eco/pin_access.mk
-include eco/release_1_2.mk

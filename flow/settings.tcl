@@ -136,3 +136,13 @@ set route_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
 # Fillers
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_SL}
+
+# Spare cells for later metal-only changes (specification, Spare cells): one group for each share of placed cell
+# area in a tile, in um2, with the west and east strips at half the share of the SRAM columns
+set spare_tile 20.0
+set spare_area_strip 36.0
+set spare_area_columns 72.0
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_cells {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+    NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R}

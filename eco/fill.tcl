@@ -1,13 +1,0 @@
-# The ECO's layout with the changed nets' wiring spliced in, filled and saved as a database
-source flow/setup.tcl
-read_def $build/6_2_spliced.def
-source $rc_settings
-source $::env(FLOW_HOOKS)
-filler_placement $filler_cells
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-check_supplies
-write_db $build/6_final.odb
-write_def $build/6_final.def
