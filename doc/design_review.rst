@@ -260,3 +260,93 @@ findings of the release 1.0 review that bear on its views are listed below.
        only ``VIEW_CORNER``), from constraints without ``set_driving_cell``.
      - Read in the 1.2 views of the development build: ``rsp_data[36]`` clock
        to output starts at 560.6 ps in the SS view and 340.8 ps in the FF view.
+   * - R23
+     - Finding of the 1.2 release review: the sign-off's lock check was not
+       applicable in run 16, because the clone stood where the sign-off
+       command found no locked copies. The lock check of the same commit
+       passed only in a run of its own, so the release run did not show it.
+     - medium
+     - The 2.0 release run is made from a clone that stands where the lock
+       applies.
+     - The lock check in the 2.0 release run in ``runs/``.
+   * - R24
+     - Finding of the 1.2 release review: the README's list of 1.1's weak
+       points still said that the fall of shift-mode setup at SS was not
+       traced, while the integration notes trace it stage by stage.
+     - low
+     - The README is corrected to agree with the integration notes.
+     - The README of the 2.0 release run.
+   * - R25
+     - Finding of the 1.2 release review: CI took 1,478 s against its aim of
+       about 20 minutes.
+     - low
+     - CI runs only the configuration of the speed grade 8533. The releases
+       of the 933 MHz grade build from their release commits outside CI.
+     - CI's time recorded with the 2.0 release run in ``runs/``.
+
+Release 2.0 is the speed grade 8533: release 1.2's block clocked at 937.5 ps
+for LPDDR5X-8533 DRAM, with the same ports, pins, outline and cycle behaviour.
+Its plan was read in the same way before the work started, and the faults
+found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The obvious way to meet a shorter period is another register stage, in
+       the traversal step or behind a port. The locked bench holds the
+       interface's latency bounds (the first flush beat within 202 cycles,
+       two cycles a bank for the relays), so a stage that adds a cycle the
+       bench counts fails it and breaks the interface the controller is
+       built to.
+     - high
+     - No change adds a cycle that the bench counts. The traversal step stays
+       three cycles. A ready input with a wide fan-out may get a skid
+       register, which adds no latency.
+     - The locked bench on the RTL and the netlists in the 2.0 release run;
+       the reset checks on the 8533 RTL.
+   * - H2
+     - Folding the 1.1 and 1.2 patches into main's sources makes the patched
+       copies fail, since the patches no longer apply, and the flow would
+       then build release 1.0 and the ECO bases from 1.2's RTL at 0.9375 ns.
+       No release of the 933 MHz grade could be rebuilt as released.
+     - high
+     - The fold and the targets that build 1.0, 1.1 and 1.2 from their
+       release commits land in one change. CI drops the patched copies, and a
+       release target in a clone without the releases' history fails and
+       says so.
+     - Release 1.2's final DEF reproduced by ``make layout-1.2`` from a fresh
+       clone of main, in the reproduction run in ``runs/``.
+   * - H3
+     - The crossing and reset bound falls from 1,072 to 937.5 ps in both
+       modes. Release 1.0's shift-mode path from the APB write data to
+       ``held_low_below[31]`` (+120.1 ps) and 1.2's ``NEARLY_FULL`` read path
+       (+67.9 ps) have less slack than the 134.5 ps it loses.
+     - medium
+     - Both mode files bound the crossings at 937.5 ps, and the crossings
+       each way and the ``FILL`` and ``NEARLY_FULL`` read are classes of the
+       path report.
+     - ``make path-classes`` at placement; sign-off slack in ``func`` and
+       ``shift``.
+   * - H4
+     - Synthesis driven to 937.5 ps could grow the cells past what the fixed
+       outline takes at 53%, and the die is a limit, so the floorplan check
+       would fail with no outline to grow into.
+     - medium
+     - A budget of 12,118 um² for the synthesized cells at the floorplan.
+       Synthesis keeps release 1.0's settings with the new period, and timing
+       is closed by threshold choice and sizing after placement.
+     - The first synthesis of the 8533 grade and the floorplan check.
+   * - H5
+     - The bench's twelve runs and their seeds stand in ``design.json``,
+       which the lock does not hold, so a run could be dropped or reseeded
+       while the locked bench files stay the same.
+     - medium
+     - The bench section of ``design.json`` stays release 1.2's.
+     - The bench items of the 2.0 release run.

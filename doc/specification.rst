@@ -11,9 +11,12 @@ memories, the clocks and resets, the floorplan and the budgets behind them. The
 ports, formats and every ordering rule are in the interface document, which the
 testbench checks.
 
-The block is one flat ASAP7 layout with 18 SRAM macros, clocked at 933 MHz. Its
-clock is the LPDDR5-7467 transfer rate divided by eight, so a flushed run reaches
-the DRAM writer without a clock crossing.
+The block is one flat ASAP7 layout with 18 SRAM macros. This document is the
+plan of release 2.0, the speed grade 8533, clocked at 937.5 ps (1,066.7 MHz).
+Its clock is the LPDDR5X-8533 transfer rate divided by eight, so a flushed run
+reaches the DRAM writer without a clock crossing. It has the function, ports,
+pins and outline of release 1.2, the last release of the 933 MHz grade, which
+section Releases of the 933 MHz grade describes.
 
 Function
 --------
@@ -163,7 +166,7 @@ A bank issues at most one SRAM access in each cycle. One traversal step takes
 three cycles and the context scheduler is built around that number, so up to
 three contexts interleave in a bank's pipeline.
 
-.. list-table:: Step budget at SS (1,072 ps, 32 ps uncertainty)
+.. list-table:: Step budget at SS (937.5 ps, 32 ps uncertainty)
    :header-rows: 1
 
    * - Cycle
@@ -209,7 +212,7 @@ Clocks
      - Source
      - Mode
    * - ``clk``
-     - 1,072 ps
+     - 937.5 ps
      - north-west corner port
      - functional; 10 ns in shift
    * - ``apb_clk``
@@ -293,8 +296,108 @@ the registers alone, which is how the sign-off command defines its mean clock
 arrival, and the two agree once both read the same parasitics. The hand-off
 figures read the parasitics that the sign-off command extracts from the routed
 layout, with via resistance. The flow's own extraction gives an early estimate
-only, which read 22 ps low at SS on the layout of run 07. The clock report
-gives each SRAM pin's lead as a figure.
+only, which read 22 ps low at SS on the layout of run 07. That layout was of
+the 933 MHz grade (release 1.0), not of this grade. The clock report gives
+each SRAM pin's lead as a figure.
+
+Speed grade 8533
+----------------
+
+The chip's next version pairs the engines with LPDDR5X-8533 DRAM. The flush
+stream reaches the DRAM writer without a crossing only if the core clock is the
+transfer rate divided by eight, 8,533.3 MT/s / 8 = 1,066.7 MHz, so ``clk`` runs at
+937.5 ps at SS, 0.63 V and 100 °C. The goal stays at 24 cycles per operation,
+so the engine does 14% more operations a second than at 1,072 ps
+(1,072 / 937.5 = 1.143). The block is release 1.2's, with ``NEARLY_FULL`` in
+bit 31 of ``FILL``, and it behaves cycle for cycle the same at every port.
+
+Each core port budget keeps its share of the period, rounded up to the half
+picosecond. The rest of the period is what the block has inside, between the
+port and its register.
+
+.. list-table:: Core port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - At 1,072 ps
+     - At 937.5 ps
+     - Left inside
+   * - ``cmd_*``, ``rsp_*`` (west)
+     - 44.8%
+     - 480 ps
+     - 420.0 ps
+     - 517.5 ps
+   * - ``flush_*`` (east)
+     - 50.4%
+     - 540 ps
+     - 472.5 ps
+     - 465.0 ps
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 8, and ``scan_en``, in the
+       functional mode file and the flow
+     - 40%
+     - 430 ps
+     - 375 ps
+     - 562.5 ps
+
+The APB ports keep 4 ns on the 10 ns ``apb_clk``, and in the shift mode every
+port keeps 4 ns on the 10 ns clocks.
+
+Every path between ``clk`` and ``apb_clk`` and every path from a reset input to
+its synchronizer is bounded by one core period, now 937.5 ps in both mode files
+instead of 1,072 ps, which takes 134.5 ps from them. In release 1.0 the
+shift-mode path from the APB write data to ``held_low_below[31]`` had +120.1 ps,
+and in release 1.2 the ``NEARLY_FULL`` read path had +67.9 ps, both less than
+that. The worst internal path of release 1.0, the bank search compare from
+``read_record`` to ``step``, had +73.0 ps at 1,072 ps and loses the same
+134.5 ps with the period. The crossings and the ``FILL`` and ``NEARLY_FULL``
+read are therefore classes of the path report (section Verification).
+
+Synthesis keeps release 1.0's settings with the new period. The outline is
+fixed, and the floorplan check allows the cells and macros at most 54% of the
+69,818.4 um² core, the 53% start and its tolerance of one point. With
+25,583.9 um² of macros, the synthesized cells at the floorplan, before the
+spare groups, have a budget of 0.54 x 69,818.4 - 25,583.9 = 12,118 um²,
+against 11,245 um² in release 1.0.
+Timing is closed by threshold choice and sizing after placement, not by a
+tighter synthesis.
+
+The sign-off configuration of this grade is
+``signoff/memtable_engine_8533.toml``, with its locked limits in
+``signoff/memtable_engine_8533.limits.toml``. Apart from the period, the port
+budgets and the bounds above, they are the limits of the 933 MHz grade.
+
+.. list-table:: Limits that stay
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - clock uncertainty
+     - 32 ps for setup, 10 ps for hold
+   * - clock insertion delay
+     - at most 350 ps
+   * - clock skew
+     - at most 80 ps
+   * - hold
+     - met at SS and FF
+   * - hold buffers
+     - under 10% of the cell area
+   * - SLVT cells
+     - at most 32% of the cells
+   * - static IR drop
+     - at most 3% per rail, with 3 mW for each SRAM
+   * - throughput
+     - at most 24 cycles per operation
+   * - die
+     - at most 72,260 um², 53% starting utilization
+
+The top module, ports, pins, outline (378.00 by 191.16 um) and 18 macros are
+release 1.2's. The same scripts build the floorplan, pin placement, power grid,
+clock tree structure and scan chains. The bench is release 1.2's and is locked.
+Its latency bounds, the first flush beat within 202 cycles and two cycles a bank
+for the relays, are the interface's, so no change may add a cycle that the
+bench counts. The traversal step stays three cycles. A ready input with a wide
+fan-out may get a skid register, which adds no latency.
 
 Resets
 ------
@@ -331,18 +434,20 @@ Sizing
 ------
 
 ``NUM_CONTEXTS`` is 6, the accepted value nearest the estimate of 50,000 cells.
-The first synthesis at 8 contexts gave 92,612 cells, and at 6 it gives 77,459
-with 19,469 registers, still about 55% over the estimate and under the ceiling
-of 100,000. Each context adds about 390 registers to every bank, and most of the
-logic is the load select of registers written once per command, because the
-kit has no flip-flop with an enable. The counts by unit are in the run record
-on sizing. The workload measures 15.99 cycles per operation at 6 contexts,
-inside the goal of 24.
+On the RTL of release 1.0 at 1,072 ps, the first synthesis at 8 contexts gave
+92,612 cells, and at 6 it gave 77,459 with 19,469 registers, still about 55%
+over the estimate and under the ceiling of 100,000. Each context adds about 390
+registers to every bank, and most of the logic is the load select of registers
+written once per command, because the kit has no flip-flop with an enable.
+The counts by unit are in the run record on sizing. The workload measured 15.99
+cycles per operation at 6 contexts in releases 1.0 to 1.2, inside the goal of
+24.
 
 Floorplan
 ---------
 
-The RTL is frozen at commit d5579c4. The die is fixed at 378.00 by 191.16 um
+The RTL was frozen at commit d5579c4, and this grade's RTL is that RTL with
+release 1.2's ``FILL`` register added. The die is fixed at 378.00 by 191.16 um
 (72,260 um²), the outline that the 53% starting utilization gave the frozen
 RTL, and the specification holds it as a limit. The floorplan script takes
 the die as a fixed figure rather than deriving it from each synthesis, so a
@@ -490,9 +595,10 @@ section Throughput stands in for that, and the workload run measures it.
 The self-checking testbench drives the ports only and checks every response and
 every flushed run against a transaction-level reference model written from the
 interface document. Its twelve runs, their coverage and the mutants they catch
-are in the testbench document. The bank and the units outside it are described
-in their own documents, which give the pipeline, the put protocol and the
-assertions in the RTL.
+are in the testbench document. The bench and its model are release 1.2's and
+are locked, so this grade is held to the same behaviour and latency at the
+ports. The bank and the units outside it are described in their own documents,
+which give the pipeline, the put protocol and the assertions in the RTL.
 
 The project's own checks cover what the sign-off command does not measure: the
 clock report on the sign-off parasitics of the routed layout (``make
@@ -500,9 +606,53 @@ clock-report``), the area, hold-buffer and threshold-voltage check
 (``scripts/check_area``), the floorplan, outline and scan check
 (``scripts/check_floorplan``), the four-state reset check (``make xcheck``),
 the reset checks bound into the RTL (``make reset-checks``), the scan shift
-simulation through every chain, and the checks of the timing models and the
+simulation through every chain, the checks of the timing models and the
 abstract against the layout (``scripts/check_timing_model``,
-``scripts/check_abstract``).
+``scripts/check_abstract``), and the pin check against release 1.2's abstract
+(``scripts/check_pins``).
+
+The pin check holds this grade's abstract to release 1.2's, so that the block
+drops into the same place on the chip. It compares the outline and every pin's
+name, direction, use, layer and rectangles with a list that ``scripts/lef_pins``
+wrote from 1.2's LEF (``signoff/pins_release_1_2.txt``). It failed on a copy of
+the abstract with one M5 pin moved by one track, which is also a fault entry of
+the sign-off configuration.
+
+``make path-classes`` reports the worst setup path at SS of each class of paths
+that the speed grade puts at risk, in the functional and the shift mode.
+
+.. list-table:: Path classes
+   :header-rows: 1
+
+   * - Class
+     - Paths
+   * - SRAM output capture
+     - through the output pins of the macros
+   * - key and sequence compare
+     - to the banks' ``step`` registers
+   * - pointer select and scheduler
+     - to the input pins of the bank macros
+   * - context broadcast
+     - to the banks' context stores
+   * - merge
+     - to the result merge's registers
+   * - west ports, east ports
+     - through ``cmd_*`` and ``rsp_*``, and through ``flush_*``
+   * - crossings
+     - from ``apb_clk`` to ``clk``, and from ``clk`` to ``apb_clk``, each a
+       class
+   * - ``FILL`` and ``NEARLY_FULL`` read
+     - to the APB bridge's read data
+   * - every path
+     - the worst of the block
+
+By default it reads the placed layout with placement parasitics and ideal
+clocks. With ``PATH_STAGE=6_final`` it reads the final layout with propagated
+clocks and the sign-off parasitics. The report judges no slack, since the
+sign-off does, and stops when a class finds no path.
+
+``make layout-1.2`` rebuilds release 1.2's final layout from its release commit
+and holds its DEF to the release's (section Releases of the 933 MHz grade).
 
 Layout closure
 --------------
@@ -517,66 +667,16 @@ mode. The routed reports and the hand-off views take the inputs of a gate that
 carry one signal one by one, as the sign-off timer does; the optimizing stages
 time them as switching together, which is a few ps more pessimistic.
 
-Release 1.1
+Spare cells
 -----------
 
-Release 1.1 adds the read-only register ``FILL`` at 0x024, which the controller
-reads to stagger the four engines' flushes with ``FLUSH_PAUSE``. It returns the
-bank manager's count of nodes given out in the active bank, which already
-exists as a register, so the change adds logic to the read path of the register
-map and no flip-flop. A new flop would be a new clock sink and would change the
-frozen clock tree. The interface document of the patched sources states what
-``FILL`` reads across a rotation, while puts wait for an empty bank and after a
-``SEQUENCE_HIGH`` load.
-
-The change is made by ECO on release 1.0's routed database, so the chip keeps
-the block's outline, pins, placement and clock tree. The 1.0 RTL, bench, flow
-and sign-off configuration stay as they are, and ``make signoff`` rebuilds the
-1.0 base before it applies 1.1. The RTL, interface and bench changes are patches
-in ``eco/`` that make applies to a copy of the sources in ``build/eco/source``.
-The rebuilt base's DEF must equal the checksum recorded for release 1.0, and the
-tools must have the versions that built it, or the build stops and names what
-differs.
-
-The ECO stages work in ``build/eco`` and only read ``build/flow``:
-
-#. The patched RTL is synthesized with release 1.0's script and settings.
-#. The equivalence checker pairs the registers of the base's routed netlist
-   with those of the new synthesis by name and lists the register inputs whose
-   logic differs. For ``FILL`` these are the inputs of the APB bridge's
-   ``response_read_data[8:0]`` and ``response_error``.
-#. ``eco/logic_difference.py`` copies the new synthesis's cone of each such
-   input into the base, down to nets that the base already has. Both netlists
-   are simulated on the same random values of the registers, macros and ports,
-   and a net of the base whose values match is reused only after a SAT proof
-   that it computes the same function over every value of those cuts. A random
-   simulation alone would reuse the old read data, which differs only at one
-   address in 1,024. On the ``FILL`` change this gave 51 cells, 195 reused nets,
-   and 12 nets that matched in simulation and were proved different.
-#. The new cells start at the centre of the base cells on their nets, the spare
-   groups at their tiles, and the detailed placer legalizes them with every base
-   cell locked, keeping them out of row intervals within 0.4 um of a clock wire
-   on M1 to M3. A cell that the change leaves unloaded stays in place.
-#. The nets whose pins changed are routed in a scratch design in which every
-   net of the clock network is held as special wiring, because the detailed
-   router moves other nets' wires to make way for new pins and moved three
-   clock nets when it could. The routed signal nets are spliced back into the
-   ECO's DEF, the rows are filled and the result is the final database. A net
-   that only gained pins keeps its wire and gets new branches; a net that lost
-   a pin is routed again.
-#. The wiring of every net is compared with the base's, which fails on any
-   clock net that changed, and the ECO's final netlist is proved equal to the
-   new synthesis at every register input.
-
-The routed timing of the ECO's layout met the flow's margins at SS and FF, so no
-timing repair was run. A repair, if needed, would read the sign-off command's
-parasitics of the ECO's layout and keep every base cell under ``dont_touch``.
-
-Spare cells
-~~~~~~~~~~~
-
-Release 1.0 has no spare cells, so 1.1 seeds them for later metal-only changes.
-A group holds the combinational cells that such changes use most:
+The flow places groups of spare cells for later metal-only changes. The group
+and its density are those that release 1.1 seeded by ECO. ``flow/spares.tcl``
+runs in the placement stage after detailed placement, with its settings in
+``flow/settings.tcl``. It places the groups at the centres of their tiles and
+legalizes them with every other cell held in place. The spares are then set
+``dont_touch``, so that no later repair moves, resizes or removes them. A group
+holds the combinational cells that such changes use most:
 
 .. list-table::
    :header-rows: 1
@@ -610,67 +710,54 @@ the tie and routes in metal. The core is cut into 20 um tiles, and a tile gets
 one group for each 36 um² of standard-cell area in the west strip (the command,
 register and APB logic) and the east strip (the flush unit), and one for each
 72 um² over the SRAM columns, where the logic is the banks' regular datapath.
-On release 1.0's placement this gives 214 groups, 218.4 um² or 1.5% of the
-14,172 um² of cell area (``eco/settings.tcl``).
+The first trial placement of this grade gave 204 groups, 208.2 um². That is an
+estimate, and the final layout's count replaces it. Release 1.1 seeded 214
+groups, 218.4 um², on release 1.0's placement.
 
-.. image:: spares.png
-   :width: 640
-   :alt: The ECO's layout from above: SRAMs dark grey, standard cells light
-         grey, the spare groups in blue in a 20 um grid that is denser in the
-         west strip, and the 51 cells of the FILL change in red near the APB
-         bridge on the west edge
+There are no spare flip-flops, since each would be a new clock sink. A later
+change that needs a flop gets one by a base-layer ECO: a scan flop is placed in
+a free site next to a register of the same clock gate and joined to that
+register's leaf net, and the clock report is compared sink by sink with the
+layout before, which shows how far the extra load moved the other sinks of that
+leaf.
 
-The picture is written by ``make doc/spares.png`` from the ECO's final DEF
-(``eco/spares_image.py``): spare cells in blue, the cells of the ``FILL`` change
-in red.
+Releases of the 933 MHz grade
+-----------------------------
 
-Release 1.2 uses nine of these spares for ``FILL`` bit 31 (run 16, the
-release run of 1.2; the same layout as the development build of run 15 after
-its fix). The logic difference is rewritten as gates of the
-spare types by ``eco/spare_map.py``, and each gate goes to the nearest free
-spare of its type, at most 60 um from the mean place of its drivers and loads.
-A used spare leaves its group's tie net; its unused spares stay tied. An
-``AO22x1`` used as a two-input OR takes each operand on both inputs of a pair,
-so no tie cell is needed.
+Releases 1.0 to 1.2 are the 933 MHz grade, clocked at 1,072 ps for
+LPDDR5-7467 DRAM, with the outline, pins and macros that this grade keeps.
 
-.. list-table:: Spares used by release 1.2 (run 16)
+.. list-table::
    :header-rows: 1
 
-   * - Instance
-     - Type
-     - Computes
-   * - ``spare_58_4``, ``spare_58_3``
-     - ``NAND2x1``
-     - pairs of the bank manager's count bits [8:6]
-   * - ``spare_58_5``
-     - ``NOR2x1``
-     - count of 448 or more
-   * - ``spare_57_9``
-     - ``AO22x1``
-     - the base's own read-data terms of bit 31
-   * - ``spare_55_9``, ``spare_54_9``
-     - ``AO22x1``
-     - ORs of those terms with the new bit
-   * - ``spare_54_4``, ``spare_207_1``
-     - ``NAND2x1``, ``INVx1``
-     - the ``FILL`` address decode
-   * - ``spare_213_9``
-     - ``AO22x1``
-     - the input of ``response_read_data[31]``
+   * - Release
+     - Commit
+     - Change
+   * - 1.0
+     - 0b6280e
+     - the block at 1,072 ps
+   * - 1.1
+     - a723a3d
+     - the read-only register ``FILL`` at 0x024, which the controller reads to
+       stagger the engines' flushes, made by ECO on 1.0's routed database,
+       with 214 spare groups seeded
+   * - 1.2
+     - 73fe672
+     - ``NEARLY_FULL`` in bit 31 of ``FILL``, a metal-only change on nine of
+       1.1's spares
 
-Free spares left after 1.2: 427 ``INVx1``, 214 ``BUFx2``, 425 ``NAND2x1``,
-427 ``NOR2x1``, 214 ``AOI22x1``, 214 ``OAI22x1`` and 210 ``AO22x1``.
+``FILL`` returns the bank manager's count of nodes given out in the active
+bank, which was already a register, and ``NEARLY_FULL`` is decoded from three
+bits of it. Neither change added a flip-flop, so neither added a clock sink.
 
-.. image:: spares_1_2.png
-   :width: 640
-   :alt: Release 1.2's layout from above, as the picture above, with the nine
-         spares that release 1.2 uses in green in the west strip
-
-``make doc/spares_1_2.png`` writes this picture from the 1.2 final DEF, with
-the used spares drawn 2 um larger so that they can be seen.
-
-This release has no spare flip-flops, since each would be a new clock sink. A
-later change that needs a flop gets one by a base-layer ECO: a scan flop is
-placed in a free site next to a register of the same clock gate, joined to that
-register's leaf net, and the clock report is compared sink by sink as for 1.1,
-which shows how far the extra load moved the other sinks of that leaf.
+Each release is built from its release commit. ``scripts/release`` checks the
+commit out into ``build/release_VERSION/source``, and ``make signoff-1.2`` runs
+that commit's own ``make signoff``, which gives the release's views, checks
+and whole sign-off as released. ``make layout-1.2`` rebuilds the release's
+final layout there and holds its DEF to the SHA-256 of the release run, listed
+in ``signoff/releases.txt``, and fails when they differ. ``make signoff-1.1``,
+``layout-1.1``, ``signoff-1.0`` and ``layout-1.0`` do the same for the other
+two. A clone without the releases' history stops with a message that says so.
+The ECO scripts and patches of 1.1 and 1.2 are in their release commits only,
+and the specification at each of those commits describes its ECO steps and the
+spares that 1.2 uses.

@@ -1,6 +1,7 @@
 # Worst setup path at SS of each class of the speed-grade trial, on the placed layout (ideal clocks, placement
-# parasitics) or on the final one (propagated clocks, the sign-off parasitics in PATH_PARASITICS)
-set clock_tree_built [expr {[info exists ::env(PATH_PARASITICS)]}]
+# parasitics) or on a routed one (propagated clocks, the sign-off parasitics in PATH_PARASITICS, else the flow's
+# own extraction)
+set clock_tree_built [expr {![string match 3_* $::env(PATH_STAGE)]}]
 set timing_as_signoff 1
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(PATH_STAGE)
@@ -8,7 +9,11 @@ set mode [expr {[info exists ::env(PATH_MODE)] ? $::env(PATH_MODE) : "func"}]
 open_design $stage constraints/$mode.sdc
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
-    read_spef $::env(PATH_PARASITICS)/SS.spef
+    if {[info exists ::env(PATH_PARASITICS)]} {
+        read_spef $::env(PATH_PARASITICS)/SS.spef
+    } else {
+        extract_layout
+    }
 } else {
     estimate_parasitics -placement
 }
@@ -19,7 +24,7 @@ set bank_srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
 set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
 set bank_sram_inputs [get_pins -of_objects $bank_srams -filter "direction == input && name != clk"]
 proc registers {pattern} {
-    get_pins -hierarchical $pattern -filter "direction == input && (name == D || name == SI || name == SE)"
+    get_pins -hierarchical $pattern -filter "direction == input && name == D"
 }
 set classes [list \
     "SRAM output capture" [list -through $sram_outputs] \
