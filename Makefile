@@ -255,9 +255,11 @@ xcheck:
 	    status=$$?; grep -h "XCHECK" build/xcheck/xcheck.log; \
 	    [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/xcheck/xcheck.log
 
-# Reset checks bound into the RTL's units, over every run of the bench, in the four-state simulator. They stand
-# outside the bench that the sign-off builds, which must not reach inside the design.
+# Reset checks bound into the RTL's units, over every run of the bench at the core period of design.json, in the
+# four-state simulator. They stand outside the bench that the sign-off builds, which must not reach inside the
+# design.
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 RESET_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 reset-checks:
 	@mkdir -p build/reset_checks
@@ -267,7 +269,7 @@ reset-checks:
 	for run in $(RESET_RUNS); do \
 	    args=$$(python3 -c 'import json, sys; print([a for a in json.load(open("design.json"))["bench"]["plusargs"] \
 	        if a.split()[0] == "+test=" + sys.argv[1]][0])' $$run); \
-	    $(FOUR_STATE_SIM) -f build/reset_checks/files.f --top memtable_engine_tb $$args \
+	    $(FOUR_STATE_SIM) -f build/reset_checks/files.f --top memtable_engine_tb $$args +period_ns=$(CORE_PERIOD_NS) \
 	        > build/reset_checks/$$run.log 2>&1 && grep -q "^BENCH PASS" build/reset_checks/$$run.log \
 	        || { echo "RESET CHECK FAIL $$run, see build/reset_checks/$$run.log"; failed=$$((failed + 1)); }; \
 	done; \

@@ -4,13 +4,18 @@ Integration notes
 The memtable engine is delivered as one flat hard block. The controller carries
 four copies, one per key-space shard. This page lists what the chip needs to
 know to place, connect, time, power and test each copy. The port contract is in
-the interface document, and the design in the specification. The sections up to
-Scan describe release 1.0, with figures from run 09 in the run records, whose
-layout release 1.0 (run 10) repeats. Release 1.1 keeps all of it except what the
-section Release 1.1 lists. Its figures come from run 14, the release run
-of 1.1, and from run 13 before it, which built the same layout. Release 1.2,
-which ``make signoff`` now builds, keeps all of 1.1 except what the last
-section, Release 1.2, lists; its figures come from run 16, its release run.
+the interface document, and the design in the specification.
+
+``make signoff`` builds release 2.0, the speed grade 8533. It drops into the
+same slots as release 1.2, with the same pins, outline, macros, function, cycle
+behaviour, power grid and routing over the block. The sections Views to Scan
+describe the block as built for the 933 MHz grade, release 1.0, with figures
+from run 09 in the run records, whose layout release 1.0 (run 10) repeats. The
+sections Release 1.1 and Release 1.2 list what those releases changed, with
+figures from runs 13, 14 and 16. What these sections say holds for 2.0 unless
+the section Release 2.0 says otherwise, and their figures are the 933 MHz
+grade's. The make targets and scripts that the sections Release 1.1 and
+Release 1.2 name are in those releases' commits.
 
 Views
 -----
@@ -148,57 +153,68 @@ Port timing
 
 The budgets count from the block's mean clock arrival at its registers. The
 plain SDC writes them against the clock port, so the chip adds the mean arrival
-of the corner from the table above. For example, the 480 ps input budget of
-``cmd_*`` at SS means the data must settle 480 ps after the edge reaches the
-block's registers, which is 806.8 ps after the edge at the ``clk`` port. Every
-input may change 0 ps after the mean arrival, and every output may change as
-early as the mean arrival. The last column gives the block's own hold margin at
-FF in the functional mode with those minimum delays. Where it is small, the
-chip must hold its data for at least the minimum delay and may not count on
-more.
+of the corner from the table above. For example, in release 1.0 the 480 ps
+input budget of ``cmd_*`` at SS means the data must settle 480 ps after the
+edge reaches the block's registers, which is 806.8 ps after the edge at the
+``clk`` port. In 2.0 the budget is 420.0 ps and the mean arrival is that of the
+2.0 clock report. Every input may change 0 ps after the mean arrival, and every
+output may change as early as the mean arrival. The last column gives the
+block's own hold margin at FF in the functional mode with those minimum delays,
+in release 1.0. Where it is small, the chip must hold its data for at least the
+minimum delay and may not count on more.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Budget
+     - Budget, 1.0 to 1.2 (1,072 ps)
+     - Budget, 2.0 (937.5 ps)
      - Own hold margin at FF
    * - ``cmd_valid``, ``cmd_data``
      - west
      - 480 ps input delay against ``clk``
+     - 420.0 ps input delay against ``clk``
      - 20.2 ps
    * - ``rsp_ready``
      - west
      - 480 ps input delay against ``clk``
+     - 420.0 ps input delay against ``clk``
      - 28.6 ps
    * - ``cmd_ready``, ``rsp_valid``, ``rsp_data``
      - west
      - 480 ps output delay against ``clk``
+     - 420.0 ps output delay against ``clk``
      - 58.2 ps
    * - ``flush_tready``
      - east
      - 540 ps input delay against ``clk``
+     - 472.5 ps input delay against ``clk``
      - 23.4 ps
    * - ``flush_tvalid``, ``flush_tdata``, ``flush_tlast``
      - east
      - 540 ps output delay against ``clk``, 10 fF load
+     - 472.5 ps output delay against ``clk``, 10 fF load
      - 50.9 ps
    * - ``apb_psel`` to ``apb_pwdata``
      - south
      - 4 ns input delay against ``apb_clk``
+     - the same
      - 19.8 ps
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - south
      - 4 ns output delay against ``apb_clk``
+     - the same
      - 48.0 ps
    * - ``scan_in``, ``scan_out``
      - south
      - 4 ns in the shift mode, not observed in the functional mode
+     - the same
      - 20.9 ps
    * - ``rst_n``, ``apb_rst_n``
      - north, south
      - asynchronous, at most 1,072 ps from the port to the synchronizers
+     - asynchronous, at most 937.5 ps from the port to the synchronizers
      - not timed for hold
 
 Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 4 fF unless given above.
@@ -664,3 +680,64 @@ checks of the 1.2 layout and views in run 16 are listed in the run's record;
 among them, pin access on the 1.2 abstract (trial top as in Routing over the
 block) found 9,028 access points, 0 violations and 753 of 753 nets joined, as
 for 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is the speed grade 8533 (specification, section Speed grade 8533).
+It has release 1.2's function with ``clk`` at 937.5 ps (1,066.7 MHz) at SS,
+the transfer rate of LPDDR5X-8533 DRAM divided by eight, so that the flush
+stream reaches the DRAM writer without a crossing. Its layout is built anew
+from the RTL, so every view is the 2.0 layout's own, and ``make views`` writes
+them under the names of the section Views.
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - ``clk`` at SS
+     - 1,072 ps (933 MHz)
+     - 937.5 ps (1,066.7 MHz), which the chip's clock spine must deliver at
+       the north-west corner
+   * - budget of ``cmd_*`` and ``rsp_*`` (west)
+     - 480 ps
+     - 420.0 ps, which leaves the block 517.5 ps inside
+   * - budget of ``flush_*`` (east)
+     - 540 ps
+     - 472.5 ps, which leaves the block 465.0 ps inside
+   * - bound on the paths between ``clk`` and ``apb_clk``, and from
+       ``rst_n`` and ``apb_rst_n`` to their synchronizers
+     - 1,072 ps
+     - 937.5 ps
+   * - timing models
+     - Liberty at SS, TT and FF from the 1.2 layout
+     - new Liberty at SS, TT and FF from the 2.0 layout, which the chip must
+       use in place of 1.2's
+   * - power at TT on the workload
+     - 113.6 mW
+     - higher, since the switching power of the cells and the SRAMs rises
+       with the clock
+   * - spare groups
+     - 214 groups, seeded by ECO in release 1.1; release 1.2 uses nine of
+       their gates
+     - placed by the flow at placement, for later metal-only changes
+
+The clock insertion and skew targets stay at 350 ps and 80 ps, and the chip
+balances the four copies on the mean register arrival of the 2.0 clock report.
+The DRAM writer keeps the two rules of the section Flush stream receiver.
+
+The pins and the outline, 378.00 by 191.16 um, are 1.2's. The pin check
+(``scripts/check_pins``) holds the outline and every pin's name, direction,
+use, layer and rectangles of the 2.0 abstract to a list written from 1.2's LEF
+(``signoff/pins_release_1_2.txt``). The 18 macros, the function and the cycle
+behaviour at every port are 1.2's, and release 1.2's locked bench passes on the
+2.0 RTL. The power grid and the bump landing points are 1.2's, since the
+sign-off configuration lists the same power sources. The abstract obstructs the
+whole die on every layer, pins included, as 1.2's does, so the chip routes
+around the block and reaches its pins as the section Routing over the block
+describes.
+
+The measured figures of the 2.0 layout, its clock report, timing-model arcs,
+power and IR drop, stand in the table that follows.

@@ -21,7 +21,7 @@ Clocks and resets
      - Meaning
    * - ``clk``
      - in
-     - Core clock, 1,072 ps (933 MHz). Every port except the APB and scan ports is sampled and driven on its rising edge.
+     - Core clock, 937.5 ps (1,066.7 MHz) at SS. Every port except the APB and scan ports is sampled and driven on its rising edge.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous assertion. Synchronized inside.
@@ -31,6 +31,10 @@ Clocks and resets
    * - ``apb_rst_n``
      - in
      - APB reset, active low, asynchronous assertion. Synchronized inside.
+
+Releases 1.0 to 1.2, the 933 MHz grade, run ``clk`` at 1,072 ps. Release 1.2
+otherwise has this interface. Release 1.1 lacks bit 31 of ``FILL``, and release
+1.0 lacks the register.
 
 Command port
 ------------
@@ -528,6 +532,6 @@ two-stage synchronizer, a reset pipeline of three stages and the port register
 before every core register and port is cleared, which takes 6 cycles. The APB
 side never has to see the core reset, because the core side of the APB handshake
 keeps running through it and answers every request with an error while the core
-is in reset. 64 cycles (68.6 ns) leaves a wide margin over the 6 that are needed.
+is in reset. 64 cycles (60.0 ns) leaves a wide margin over the 6 that are needed.
 The APB reset must clear its two-stage synchronizers, and the core side must see
 the request fall, which takes 3 ``clk`` cycles, well inside one ``apb_clk`` cycle.

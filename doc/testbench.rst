@@ -34,13 +34,17 @@ The model file must be compiled before the bench top. The bench instantiates
 the engine with its default ``NUM_CONTEXTS`` of 6, overrides no parameter,
 reaches into no instance and writes no file. Its own ``CONTEXTS`` must be
 changed with that default. Only the reset checks reach into the RTL, and they
-stand outside the bench that signoff builds.
+stand outside the bench that signoff builds. The bench and the model are
+release 1.2's and are locked for the speed grade 8533, so neither may change.
 
 Stimulus and checking
 ---------------------
 
 ``clk`` runs at ``+period_ns`` (1.072 ns by default) and ``apb_clk`` at 10 ns,
-with a first edge at 2.713 ns so that the two clocks never line up. Every
+with a first edge at 2.713 ns so that the two clocks never line up. The
+sign-off command's bench check passes the core clock's period from
+``design.json``, 0.9375 ns in the speed grade 8533, and so does ``make
+reset-checks``. Every
 handshake is sampled at the rising edge, and the bench drives its inputs right
 after it. Both resets are held from time 0, and no output is judged until the
 core reset has been low for eight cycles.
@@ -277,9 +281,9 @@ Run times
 
 The figures below are from signoff's bench check (``signoff run
 signoff/memtable_engine.toml --only bench,coverage,mutants``, output in
-``build/signoff_mutants_after``) on the RTL of commit d5579c4. Seconds are
-Verilator's wall time of each run. Signoff measured 2.97 s of simulation for all
-twelve runs together, and ``bench_cycles_per_op`` is 15.99.
+``build/signoff_mutants_after``) on the RTL of commit d5579c4, at 1,072 ps.
+Seconds are Verilator's wall time of each run. Signoff measured 2.97 s of
+simulation for all twelve runs together, and ``bench_cycles_per_op`` is 15.99.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +415,10 @@ The four survivors change no port behaviour that the interface fixes:
        before any context can be dispatched to the bank again, and the merge
        drops it. The reset checks catch it.
 
+These figures are those of commit d5579c4 at 1,072 ps. The sections Release
+1.1 and Release 1.2 give those of the later releases, and of the speed grade
+8533 in CI.
+
 The reset checks cannot count in signoff. Its design check fails a bench that
 reaches inside the design (``bench/inside``, which a ``bind`` in the bench's
 files trips), and its mutants check simulates each mutant on a netlist that Yosys
@@ -469,16 +477,17 @@ simulator, holds both resets for their minimum lengths, then sends a put, a
 get and an APB read. It fails if ``cmd_ready``, ``rsp_valid``,
 ``flush_tvalid``, ``flush_tlast``, ``apb_pready`` or ``apb_pslverr`` is
 unknown at any clock edge from the last reset cycle on, or if the two
-responses and the APB completion do not arrive. It passed on the RTL, and
-failed as intended on a copy whose response valid register had lost its reset.
+responses and the APB completion do not arrive. It runs ``clk`` at 1.072 ns.
+It passed on the RTL, and failed as intended on a copy whose response valid
+register had lost its reset.
 
 Release 1.1: the FILL register
 ------------------------------
 
-Release 1.1 adds the read-only register ``FILL`` (interface document of the
-patched sources, register map). The bench's change is the patch
-``eco/fill_register_bench.patch``, which make applies with the RTL patch to the
-copy in ``build/eco/source``; the 1.0 bench in ``tb/`` stays as it was.
+Release 1.1 added the read-only register ``FILL`` (Memtable engine interface,
+section APB port). The bench in ``tb/`` carries its checks directly, as part of
+release 1.2's bench, which is locked for the speed grade 8533. In release 1.1
+they were a patch applied to a copy of the 1.0 sources.
 
 - The reference model predicts ``FILL`` as a set of values, since the interface
   lets it lag the accepted puts and deletes by the command in the engine's input
@@ -503,10 +512,9 @@ copy in ``build/eco/source``; the 1.0 bench in ``tb/`` stays as it was.
   began at 0x024; in 1.1, 0x024 is ``FILL`` and the list takes 0x034, the next
   free address after 0x030, in its place.
 
-Each run prints its count of ``FILL`` reads. In the sign-off command's bench
-check of the patched copy (``signoff run signoff/memtable_engine_1_1.toml --only
-bench,coverage,mutants``, commit 6b5fe06, output in
-``build/signoff_1_1_bench``), with all 16 items passing:
+Each run prints its count of ``FILL`` reads. In the sign-off command's bench,
+coverage and mutants checks of release 1.1 (commit 6b5fe06), all 16 bench
+items passed, and the runs printed:
 
 .. list-table::
    :header-rows: 1
@@ -557,14 +565,14 @@ The same run's coverage check reached 100% of lines (1,018 of 1,018) and
 the mutants check caught 28 of 30 mutants over all modules (one more proved
 equivalent and replaced) and 18 of 20 in control logic, against bars of 85% and
 70%. The survivors over the two draws are mutants 13, 21, 94 and 102, the same
-as in 1.0 (see Coverage and mutants). ``make reset-checks`` on the patched copy
-passed all twelve runs in a development build; the release run of 1.1 runs it
-again.
+as in 1.0 (see Coverage and mutants). ``make reset-checks`` on the sources of
+1.1 passed all twelve runs in a development build, and again in release 1.1's
+run 14.
 
-Seen to fail: the patched bench on the 1.0 RTL failed 9 of its 12 runs in a
-development build, each at a read of ``FILL`` (0x024 answers with an error in
-1.0); and the 1.0 bench on the 1.1 RTL failed its unlisted-address check at
-0x024.
+Seen to fail: the bench with these checks on the 1.0 RTL failed 9 of its 12
+runs in a development build, each at a read of ``FILL`` (0x024 answers with an
+error in 1.0), and the 1.0 bench on the 1.1 RTL failed its unlisted-address
+check at 0x024.
 
 Weaknesses of these checks:
 
@@ -583,11 +591,11 @@ Weaknesses of these checks:
 Release 1.2: NEARLY_FULL
 ------------------------
 
-Release 1.2 adds ``FILL`` bit 31, ``NEARLY_FULL`` (Memtable engine interface
-of the twice-patched sources, section APB port). The bench's change is
-``eco/1_2/3_nearly_full_bench.patch``, which make applies after release 1.1's
-two patches and release 1.2's interface and RTL patches to the copy in
-``build/eco_1_2/source``. It changes only ``tb/`` of that copy.
+Release 1.2 added ``FILL`` bit 31, ``NEARLY_FULL`` (Memtable engine
+interface, section APB port). The bench in ``tb/`` carries these checks
+directly as well, and they are the last change to the bench before it was
+locked. In release 1.2 they were a patch applied, after release 1.1's, to a
+copy of the sources.
 
 - The reference model predicts bit 31 from the same set of counts that release
   1.1 allows for a read: 1 for a count of 448 or more, 0 below it. A read must
@@ -609,10 +617,9 @@ two patches and release 1.2's interface and RTL patches to the copy in
   write to ``FILL`` now sets bit 31 as well (0x800001FF).
 
 No run was added. Each run prints a second line of counts, the reads at 447,
-at 448 and at 0 while the active bank was full. In the bench sign-off of the
-twice-patched copy, ``signoff run signoff/memtable_engine_1_2.toml --only
-lock,design,bench,coverage,mutants`` (output in ``build/signoff_1_2_bench``),
-all 16 bench items passed, and the runs with such reads printed:
+at 448 and at 0 while the active bank was full. In the sign-off command's lock,
+design, bench, coverage and mutants checks of release 1.2's sources, all 16
+bench items passed, and the runs with such reads printed:
 
 .. list-table::
    :header-rows: 1
@@ -658,13 +665,25 @@ The same sign-off reached 100% of lines (1,018 of 1,018) and 99.75% of branches
 20 in control logic, against bars of 85% and 70%. The survivors are mutants 13,
 21, 94 and 102, as in 1.0 and 1.1 (see Coverage and mutants).
 
+On the sources of the speed grade 8533, ``make ci`` on a clean clone of commit
+fcae346 ran the sign-off command's lock, design, bench, coverage and mutants
+checks of the 8533 configuration, with the bench at 937.5 ps. The bench check
+passed 16 of 16 items, the coverage check 3 of 3 and the mutants check 2 of 2.
+The line, branch and mutant counts of that run are not given here. Its
+four-state check and reset checks still ran the core clock at 1,072 ps (the
+bench's default, and a half period of 0.536 ns in the four-state bench). Both
+now take 937.5 ps, and at that period the four-state check passed and the
+reset checks failed 0 of 12 runs, in a development build of commit a4f9949
+with these two changes.
+
 Seen to fail: ``tests/cases/nearly_full_threshold.patch`` makes ``NEARLY_FULL``
-take count bits [8:7] only, so that it rises at 384 nodes. The sign-off
-configuration of release 1.2 lists it as a fault that the bench check must
-catch, and the faults check of run 16 caught it (``last_nodes``, seed 4, at
-cycle 8,832). Before that we built the bench by hand on a copy with the patch
-applied, in Verilator with the kit's sequential cell models,
-and three runs failed:
+take count bits [8:7] only, so that it rises at 384 nodes. It patches
+``rtl/control_registers.sv``, and the 8533 configuration lists it as a fault
+that the bench check must catch. CI does not run the faults check. As a fault
+of release 1.2's configuration, on the patched copy of that release, it was
+caught by the faults check of run 16 (``last_nodes``, seed 4, at cycle 8,832).
+Before that we built the bench by hand on a copy with the patch applied, in
+Verilator with the kit's sequential cell models, and three runs failed:
 
 .. list-table::
    :header-rows: 1

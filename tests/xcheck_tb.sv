@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module xcheck_tb;
 
-  localparam real CLK_HALF_PERIOD_NS = 0.536;
+  localparam real CLK_HALF_PERIOD_NS = 0.46875;
   localparam real APB_HALF_PERIOD_NS = 5.0;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 4;
