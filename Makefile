@@ -116,12 +116,13 @@ parasitics: final
 	    signoff run $(SIGNOFF) --only parasitics -D build=$(BUILD) --out $(FINAL_PARASITICS) -j 4
 
 # Hand-off views: GDS, abstract, timing models and parasitics at SS, TT and FF, netlist, plain constraints, the
-# scan chains and the clock report. A failing clock report stops them.
+# scan chains and the clock report. A failing clock report fails the target once every view is written,
+# since the sign-off's faults read the views.
 VIEWS := $(BUILD)/views
 views: gds parasitics
 	@mkdir -p $(VIEWS)
 	FLOW_BUILD=$(BUILD) PARASITICS=$(FINAL_PARASITICS)/parasitics SINK_LATENCIES=$(BUILD)/reports/sink_latencies.txt \
-	    scripts/clock_report
+	    scripts/clock_report; echo $$? > $(BUILD)/reports/clock_report.status
 	@grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/timing_model.sdc
 	@for corner in ss tt ff; do \
 	    VIEW_CORNER=$$corner VIEW_PARASITICS=$(FINAL_PARASITICS)/parasitics $(STAGE) 7_views_$$corner \
@@ -136,6 +137,8 @@ views: gds parasitics
 	@cp $(BUILD)/scan_chains.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
 	@cp $(BUILD)/reports/clock_report.txt $(VIEWS)/$(DESIGN)_clock_report.txt
 	@ls $(VIEWS)
+	@status=$$(cat $(BUILD)/reports/clock_report.status); \
+	    [ "$$status" = 0 ] || { echo "views: written, but the clock report failed (exit $$status)" >&2; exit 1; }
 
 # Checks of the routed design: the clock report at SS and FF on the sign-off parasitics, or on the flow's own
 # extraction as an early estimate, and utilization, hold buffers and threshold voltages
