@@ -34,7 +34,7 @@ synth:
 
 # Floorplan and power grid
 floorplan: synth
-	@$(STAGE) 2_1_floorplan "$(BUILD)/1_synth.v flow/floorplan.tcl $(LAYOUT_INPUTS)" \
+	@$(STAGE) 2_1_floorplan "$(BUILD)/1_synth.v flow/floorplan.tcl signoff/pins_release_1_2.txt $(LAYOUT_INPUTS)" \
 	    "$(BUILD)/2_1_floorplan.odb $(BUILD)/2_1_floorplan.def" $(LAYOUT) flow/floorplan.tcl
 
 power: floorplan

@@ -123,30 +123,30 @@ foreach row [$block getRows] {
 puts "Floorplan: $keepouts keep-outs over rows under $min_tap_row um"
 
 # Pins. Command and response on the west edge, the stream on the east edge north of the page buffers, APB and
-# scan on the south edge in the west strip and the first bank channel, the clock at the north-west corner.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
+# scan on the south edge in the west strip and the first bank channel, the clock at the north-west corner, as
+# the 933 MHz grade placed them. This grade takes every signal pin's shape from release 1.2's abstract, so that
+# it drops into the same slots; a pin placer run on the new netlist had moved 150 of them.
+set pin_list [open $pin_reference]
+set placed_pins 0
+while {[gets $pin_list line] >= 0} {
+    if {[string match #* $line] || [lindex $line 0] eq "outline"} continue
+    lassign $line name direction use layer x0 y0 x1 y1
+    if {$use in {POWER GROUND}} continue
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "release 1.2's pin $name is not a port of the design"
     }
-    lsort -dictionary -unique $names
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed_pins
 }
-set die_top [expr {$core_y1 + $core_margin}]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$core_x0 + $clock_pin_inset}] $die_top] \
-    -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical \
-    -location [list [expr {$core_x0 + $clock_pin_inset + 2}] $die_top] -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names {cmd_*}] -region left:* -group -order
-set_io_pin_constraint -pin_names [port_names {rsp_*}] -region left:* -group -order
-set_io_pin_constraint -pin_names [port_names {flush_*}] -region right:[expr {$page_top + 4}]-$die_top -group -order
-set_io_pin_constraint -pin_names [port_names {apb_*}] -region bottom:$core_x0-[expr {$core_x0 + $west_strip}]
-set channel_x0 [expr {$core_x0 + $west_strip + $bank_width}]
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$channel_x0-[expr {$channel_x0 + $channel}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $pin_list
+set signal_ports [llength [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}
+}]]
+if {$placed_pins != $signal_ports} {
+    error "placed $placed_pins pins from $pin_reference for $signal_ports signal ports"
+}
+puts "Floorplan: $placed_pins pins where release 1.2 has them"
 
 # Macros legal: inside the core, on the row grid, apart from each other
 set core [$block getCoreArea]

@@ -60,7 +60,8 @@ set bank_macro_roles {key_south *key*low* key_north *key*high* record_south *rec
 set flush_instance u_flush_unit
 set page_macro fakeram7_64x256
 
-# Pins
+# Pins, and release 1.2's pin list that fixes every signal pin's shape
+set pin_reference signoff/pins_release_1_2.txt
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_pin_layer M7
