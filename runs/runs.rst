@@ -142,7 +142,39 @@ block. Area is the cell area without taps, fillers and macros.
      - 0
      - 14,396
 
+   * - `17 <17_release_1_2_layout.rst>`_
+     - release 1.2's layout from its release commit, DEF equal to 1.2's
+     - not judged
+     - not judged
+     - not judged
+     - 1 edge (base)
+     - not judged
+     - 14,396
+
+   * - `18 <18_8533_trial.rst>`_
+     - speed grade 8533: placed; routed with views, clock report FAIL
+       (insertion 388.4 ps at SS)
+     - +21.9 placed, +20.1 routed (flow)
+     - 0
+     - +16.3 placed, +18.0 routed (flow)
+     - 1 edge
+     - 0
+     - 13,569 placed, 14,698 routed
+
+   * - `19 <19_8533_clock.rst>`_
+     - speed grade 8533: routed, views, clock report PASS (340.0 ps at SS);
+       sign-off checks for the record PASS; pin check FAIL, fixed in the
+       floorplan after it
+     - +72.9 (sign-off parasitics)
+     - 0
+     - +18.1 (flow)
+     - 1 edge
+     - 0
+     - 14,508
+
 Rows 12 to 14 are release 1.1, an ECO on the layout of run 10, and rows 15
 and 16 release 1.2, a metal-only ECO on the layout of run 14: their overflow is
-the base's global route, since the ECOs route only the changed nets.
+the base's global route, since the ECOs route only the changed nets. Run 17
+rebuilt release 1.2 from its release commit. From run 18 on the rows are the
+speed grade 8533 (release 2.0) at 937.5 ps.
 
