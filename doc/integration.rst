@@ -741,3 +741,56 @@ describes.
 
 The measured figures of the 2.0 layout, its clock report, timing-model arcs,
 power and IR drop, stand in the table that follows.
+
+.. list-table:: Figures of the 2.0 layout (run 19, before the pin fix), against release 1.2 (run 16)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - clock insertion at SS and FF (latest sink)
+     - 344.0 and 242.6 ps
+     - 340.0 and 243.8 ps
+   * - clock skew at SS and FF, SRAM pins included
+     - 55.2 and 47.9 ps
+     - 58.9 and 54.1 ps
+   * - mean register latency at SS, FF (which the chip balances on)
+     - 326.8, 228.0 ps
+     - 313.6, 221.5 ps
+   * - power at TT on the workload
+     - 113.6 mW
+     - 121.7 mW
+   * - setup and hold slack inside the block (sign-off)
+     - +67.9 and +18.0 ps
+     - +74.0 and +14.6 ps
+
+.. list-table:: Largest value in each SS timing-model table, by port group (ps)
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.2
+     - Release 2.0 (run 19)
+   * - ``rsp_data`` clock to output
+     - 1,030.8
+     - 930.1
+   * - ``cmd_ready`` clock to output
+     - 920.9
+     - 955.4
+   * - ``flush_tdata`` clock to output
+     - 944.4
+     - 875.9
+   * - ``cmd_data`` setup
+     - 58.8
+     - 71.5
+   * - ``rsp_ready`` setup
+     - 24.7
+     - 97.1
+   * - ``flush_tready`` setup
+     - 12.8
+     - -0.9
+
+The tables' largest entries sit at their slowest input slew and largest
+load, so they bound the arcs rather than give the value at the chip's own
+load; the chip must read the 2.0 Liberty itself. The pin fix moves ports that
+these arcs end on by a few tracks, so the release run's views replace these
+figures, and its IR drop is not yet measured here.
