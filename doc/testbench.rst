@@ -676,6 +676,17 @@ now take 937.5 ps, and at that period the four-state check passed and the
 reset checks failed 0 of 12 runs, in a development build of commit a4f9949
 with these two changes.
 
+The mutants check of CI on commit d03b5fb passed with three survivors: 21 and
+94, as in the releases before, and 103, which holds the APB bridge's core-side
+reset to the reset root alone, so that the bridge leaves reset two cycles
+before the registers of the west strip. The bench cannot see it, since no APB
+access falls in those two cycles, and the reset checks did not either (0 of
+12 runs failed with it put in by hand). The reset checks now hold the bridge
+in reset whenever the west strip is, and let no access reach the registers
+then (``memtable_engine_reset_check``). With mutant 103 in, all 12 runs
+failed; without it, none did. ``tests/cases/bridge_reset_early.patch`` is that
+mutant as a fault entry of the 8533 configuration.
+
 Seen to fail: ``tests/cases/nearly_full_threshold.patch`` makes ``NEARLY_FULL``
 take count bits [8:7] only, so that it rises at 384 nodes. It patches
 ``rtl/control_registers.sv``, and the 8533 configuration lists it as a fault

@@ -118,6 +118,12 @@ needs = ["build/flow/views/memtable_engine.v", "build/flow/scan_chains.txt"]
 command = "make scan-shift"
 says = "9 passed, 1 failed"
 
+# The reset checks bound into the RTL must see the APB bridge leave reset before the registers behind it
+[[fault]]
+patch = "tests/cases/bridge_reset_early.patch"
+command = "make reset-checks"
+says = "RESET CHECK FAIL"
+
 # The bench must see NEARLY_FULL rise at the wrong count
 [[fault]]
 patch = "tests/cases/nearly_full_threshold.patch"

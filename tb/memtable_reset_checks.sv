@@ -84,6 +84,23 @@ module bank_manager_reset_check (
 
 endmodule
 
+// The APB bridge's core side stays in reset as long as the west strip, so that it hands no access to registers
+// still in reset
+module memtable_engine_reset_check (
+  input logic clock,
+  input logic west_reset,
+  input logic bridge_reset,
+  input logic access
+);
+
+  a_bridge_in_reset: assert property (@(posedge clock) west_reset |-> bridge_reset)
+    else $error("%m: the APB bridge's core side left reset before the west strip");
+
+  a_no_access_in_reset: assert property (@(posedge clock) west_reset |-> !access)
+    else $error("%m: an APB access reached the registers while the west strip was in reset");
+
+endmodule
+
 bind relay_register relay_register_reset_check #(.WIDTH(WIDTH)) u_reset_check (
   .clock(clock),
   .reset(reset),
@@ -121,4 +138,11 @@ bind bank_manager bank_manager_reset_check u_reset_check (
   .reset(reset),
   .message_valid(message_valid),
   .flush_active(flush_active)
+);
+
+bind memtable_engine memtable_engine_reset_check u_engine_reset_check (
+  .clock(west_clock),
+  .west_reset(west_reset),
+  .bridge_reset(u_apb_bridge.reset),
+  .access(access)
 );
