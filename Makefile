@@ -176,8 +176,9 @@ signoff: gds
 	cat $(BUILD)/reports/signoff.log; \
 	exit $$status
 
-# Pins and outline of the abstract against release 1.2's, so that this grade drops into the same slots
-check-pins: views
+# Pins and outline of the abstract (make views writes it) against release 1.2's, so that this grade drops into the
+# same slots
+check-pins:
 	scripts/check_pins signoff/pins_release_1_2.txt $(VIEWS)/$(DESIGN).lef
 
 # Releases of the 933 MHz grade, each from its release commit in build/release_VERSION (signoff/releases.txt):

@@ -229,6 +229,13 @@ get an always-enabled gate of the same cell, so gated and free branches are buil
 alike. Below the gates the tree builder works to a skew bound on the gated nets
 listed to it.
 
+Each gate stands at the tap nearest the centre of its registers. For the bank
+gates that is the bank's own channel; the relay registers of a bank lie
+between it and its neighbours, so a relay gate often stands at the next
+bank's tap. In the layout every gate is ``ICGx4_ASAP7_75t_SL``, the stronger
+SLVT twin of the RTL's ``ICGx1_ASAP7_75t_R``, since the weak gate made the
+tree builder give the relay registers five levels (runs 18 to 20).
+
 The trunk wires are 0.16 um wide, from the width table of M6 and M7. The
 250 um from the corner to the middle buffer take about 40 ps at SS and reach it
 with a 125 ps edge. Wider trunk wires (0.416 um) gained nothing, because the

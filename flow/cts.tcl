@@ -94,19 +94,39 @@ foreach pin [sram_pins] {
     $pin disconnect
 }
 
-# Clock gates to their taps, two at a tap side by side
+# Clock gates to the tap nearest the centre of their registers, side by side where several share a tap, each on
+# its layout cell
 set gates {}
-set placed_at {}
-foreach {gate tap} $clock_gate_taps {
+set at_tap {}
+foreach gate $clock_gates {
     set found [instances_of $clock_gate_cell $gate.*]
     if {[llength $found] != 1} {
         error "$gate: found [llength $found] clock gates of $clock_gate_cell, expected one"
     }
     set inst [lindex $found 0]
-    set x [expr {[dict get $tap_x $tap] + ([dict exists $placed_at $tap] ? 1.0 : -2.0)}]
-    dict set placed_at $tap 1
+    set sum 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set sum [expr {$sum + [lindex [[$iterm getInst] getLocation] 0]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "$gate: clocks no register"
+    }
+    set centre [um [expr {$sum / $count}]]
+    set tap {}
+    dict for {name x} $tap_x {
+        if {$tap eq "" || abs($x - $centre) < abs([dict get $tap_x $tap] - $centre)} {
+            set tap $name
+        }
+    }
+    dict incr at_tap $tap
+    set x [expr {[dict get $tap_x $tap] - 3.5 + 1.5 * [dict get $at_tap $tap]}]
     place_inst -name [$inst getName] -location [list $x $tap_y]
     dict set gates [$inst getName] [dict get $tap_x $tap]
+    puts [format "Clock gate: %s at the tap of %s, its registers centred at x = %.1f um" $gate $tap $centre]
 }
 set gate_count 0
 foreach inst [$block getInsts] {
@@ -116,6 +136,9 @@ foreach inst [$block getInsts] {
 }
 if {$gate_count != [dict size $gates]} {
     error "clk drives $gate_count clock gates, and [dict size $gates] have taps"
+}
+foreach gate [dict keys $gates] {
+    [$block findInst $gate] swapMaster [[ord::get_db] findMaster $clock_gate_layout_cell]
 }
 
 # Trunk. The root stands at the clock port, the middle buffer halfway between the buffers of the west and east

@@ -12,23 +12,6 @@ foreach corner $flow_corners {
 }
 set report $build/reports/6_eco
 
-# Clock gates on their SLVT twin, which has the same footprint and pins, so no wire moves. Every sink of clk lies
-# one gate below the trunk, so the whole tree moves earlier alike: 13 ps at SS, which took the insertion delay
-# from 352.5 ps to an estimated 340 ps (run 19). The flow's tree is built and balanced with the RVT gate.
-set clock_gate_twin ICGx1_ASAP7_75t_SL
-set block [ord::get_db_block]
-set swapped 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-        $inst swapMaster [[ord::get_db] findMaster $clock_gate_twin]
-        incr swapped
-    }
-}
-if {$swapped != [llength $clock_gate_taps] / 2} {
-    error "swapped $swapped clock gates to $clock_gate_twin, expected [expr {[llength $clock_gate_taps] / 2}]"
-}
-puts "ECO: $swapped clock gates on $clock_gate_twin"
-
 # Worst slacks of each corner. Setup leaves out the scan enable's own paths, which the flow's constraints time at
 # the shift mode's share of the period only so that hold repair sees the shift paths. Sign-off holds scan_en
 # constant in both modes.
@@ -64,6 +47,7 @@ report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 > $report
 report_checks -corner ss -path_delay max -group_path_count 5 -digits 1 > $report.before_setup_ss.rpt
 
 # Placement and pins of every cell and net before the repair
+set block [ord::get_db_block]
 proc signature {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName] }]

@@ -89,23 +89,19 @@ set scan_band 5.0
 set place_density 0.62
 set signal_layers {M2 M7}
 
-# Clock tree. Each clock gate stands at the tap of its region: the west strip, its bank's channel or the east
-# strip. The trunk runs on M6 and M7 at the wire width of 0.16 um, the least that the layers' width tables allow
+# Clock tree. The taps lie on the trunk in the west strip, in each bank's channel and in the east strip, and each
+# clock gate stands at the tap nearest the centre of its registers, which for the relay gates is often the next
+# bank's. The trunk runs on M6 and M7 at the wire width of 0.16 um, the least that the layers' width tables allow
 # above the minimum. Wider trunk wires gained nothing: the extraction rules give every width the resistance of the
 # narrowest, and the wider wire only added capacitance.
-set clock_gate_taps {
-    u_clock_gate_west west
-    u_clock_gate_relay_0 u_bank_0
-    u_clock_gate_bank_0 u_bank_0
-    u_clock_gate_relay_1 u_bank_1
-    u_clock_gate_bank_1 u_bank_1
-    u_clock_gate_relay_2 u_bank_2
-    u_clock_gate_bank_2 u_bank_2
-    u_clock_gate_relay_3 u_bank_3
-    u_clock_gate_bank_3 u_bank_3
-    u_clock_gate_east east
-}
+set clock_gates {u_clock_gate_west u_clock_gate_relay_0 u_clock_gate_bank_0 u_clock_gate_relay_1 u_clock_gate_bank_1
+    u_clock_gate_relay_2 u_clock_gate_bank_2 u_clock_gate_relay_3 u_clock_gate_bank_3 u_clock_gate_east}
 set clock_gate_cell ICGx1_ASAP7_75t_R
+
+# The RTL's clock gate drives one buffer input, and behind it the tree builder gave the relay registers, which
+# span the die, five levels and 220 ps (runs 18 and 19). The layout takes the gate's stronger SLVT twin, which
+# took the latest gate's estimated mean arrival from 379.3 to 280.1 ps on the 2.0 placement with the taps above.
+set clock_gate_layout_cell ICGx4_ASAP7_75t_SL
 set trunk_cell BUFx24_ASAP7_75t_SL
 set branch_cell BUFx16f_ASAP7_75t_SL
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
