@@ -172,6 +172,26 @@ block. Area is the cell area without taps, fillers and macros.
      - 0
      - 14,508
 
+   * - `20 <20_8533_release_attempt.rst>`_
+     - speed grade 8533, first release run: pin check PASS, clock report FAIL
+       (392.3 ps at SS)
+     - +30.9 (sign-off parasitics, ECO)
+     - 0
+     - +18.3 (flow)
+     - 1 edge
+     - 0
+     - 14,607
+
+   * - `21 <21_8533_clock_gates.rst>`_
+     - speed grade 8533: clock gates at the nearest taps on ICGx4 SLVT;
+       routed, views, clock report PASS (317.9 ps), own checks PASS
+     - +42.6 (sign-off parasitics)
+     - 0
+     - +13.9 (flow)
+     - 1 edge
+     - 0
+     - 14,446
+
 Rows 12 to 14 are release 1.1, an ECO on the layout of run 10, and rows 15
 and 16 release 1.2, a metal-only ECO on the layout of run 14: their overflow is
 the base's global route, since the ECOs route only the changed nets. Run 17
