@@ -742,7 +742,7 @@ describes.
 The measured figures of the 2.0 layout, its clock report, timing-model arcs,
 power and IR drop, stand in the table that follows.
 
-.. list-table:: Figures of the 2.0 layout (run 19, before the pin fix), against release 1.2 (run 16)
+.. list-table:: Figures of the 2.0 layout (run 21), against release 1.2 (run 16)
    :header-rows: 1
 
    * - Figure
@@ -750,21 +750,21 @@ power and IR drop, stand in the table that follows.
      - Release 2.0
    * - clock insertion at SS and FF (latest sink)
      - 344.0 and 242.6 ps
-     - 340.0 and 243.8 ps
+     - 317.9 and 232.3 ps
    * - clock skew at SS and FF, SRAM pins included
      - 55.2 and 47.9 ps
-     - 58.9 and 54.1 ps
+     - 63.7 and 51.6 ps
    * - mean register latency at SS, FF (which the chip balances on)
      - 326.8, 228.0 ps
-     - 313.6, 221.5 ps
+     - 295.4, 210.6 ps
    * - power at TT on the workload
      - 113.6 mW
-     - 121.7 mW
+     - 121.1 mW
    * - setup and hold slack inside the block (sign-off)
      - +67.9 and +18.0 ps
-     - +74.0 and +14.6 ps
+     - +42.8 and +17.6 ps
 
-.. list-table:: Largest value in each SS timing-model table, by port group (ps)
+.. list-table:: Largest value in each SS timing-model table, by port group (ps, run 19)
    :header-rows: 1
 
    * - Arc
