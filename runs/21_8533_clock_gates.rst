@@ -106,6 +106,12 @@ run 20 because no gate got a balance buffer; it stays 16 ps inside its limit.
      - +21.9
      - +42.6
 
+The sign-off checks of the record run all passed: size, placement, bench (16
+of 16), power (121.1 mW at TT on the workload), electrical, slack (42 of 42;
+setup +42.8 ps, hold +17.6 ps, worst of both modes and all corners),
+exceptions, constrained, clocks, sdc and routing. Their figures are the rows
+of ``memtable_engine_8533`` in ``runs/signoff.csv``.
+
 Not run on this layout: the whole sign-off (DRC, LVS, IR drop, gate-level
 simulation, mutants, coverage, faults, equivalence of the final netlist) and
 pin access. The release run of 2.0 on this flow is the next step.
