@@ -56,9 +56,27 @@ hold_ff 14.5`` and ``setup_ss 30.9 hold_ff 17.8``, 1,120 nets routed again;
 routed report +20.5 ps of setup at SS (flow's extraction), +159.0 ps in shift,
 +18.3 ps of hold at FF, 14,607.2 um² of cells, hold buffers 5.16%, SLVT 6.2%;
 floorplan and scan check 84 passed, area check passed, timing models 0 failed
-(worst 0.95 ps), abstract 15 passed, scan shift 10 passed. The setup slack at
-SS on the sign-off parasitics (+30.9 ps) lies 43 ps from the record rows of
-run 19 (+74.0 ps), beyond the record check's 2% of the period, so this run's
-record check cannot pass either. Its sign-off was let run for what it shows of
-the other checks; its figures belong to a layout that the next commit
-replaces.
+(worst 0.95 ps), abstract 15 passed, scan shift 10 passed, pin access PASS
+(9,028 access points, 753 of 753 nets joined).
+
+The sign-off ran to its end in 10,492 s for the whole run:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       4 of 4 items passed
+   FAIL  record       15 of 16 items passed
+   SIGNOFF FAIL memtable_engine_8533 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every check but the record passed, the lock included, since the clone stood
+where the locked copies are found. The record check failed on setup slack,
++33.7 ps against run 19's row of +74.0 ps, as foreseen above. Its figures:
+setup +33.7 ps, hold +17.8 ps, static IR drop 2.56% (17.9 mV), power 121.5 mW
+at TT on the workload (88.9 mW of it in the SRAMs), mutants 93.3% and 85.0% in
+control logic, 15.7 cycles per operation. So with the old clock gates only
+the clock insertion (our check) and the record rows stood between this flow
+and a release; run 21 mends the first, and its record run renewed the rows.

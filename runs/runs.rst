@@ -174,8 +174,8 @@ block. Area is the cell area without taps, fillers and macros.
 
    * - `20 <20_8533_release_attempt.rst>`_
      - speed grade 8533, first release run: pin check PASS, clock report FAIL
-       (392.3 ps at SS)
-     - +30.9 (sign-off parasitics, ECO)
+       (392.3 ps at SS), sign-off FAIL on the record alone (29 passed)
+     - +33.7 (sign-off)
      - 0
      - +18.3 (flow)
      - 1 edge
