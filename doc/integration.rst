@@ -717,7 +717,7 @@ them under the names of the section Views.
        use in place of 1.2's
    * - power at TT on the workload
      - 113.6 mW
-     - higher, since the switching power of the cells and the SRAMs rises
+     - 121.1 mW (run 22), since the power of the cells and the SRAMs rises
        with the clock
    * - spare groups
      - 214 groups, seeded by ECO in release 1.1; release 1.2 uses nine of
@@ -742,7 +742,7 @@ describes.
 The measured figures of the 2.0 layout, its clock report, timing-model arcs,
 power and IR drop, stand in the table that follows.
 
-.. list-table:: Figures of the 2.0 layout (run 21), against release 1.2 (run 16)
+.. list-table:: Figures of the 2.0 layout (run 22, the release run), against release 1.2 (run 16)
    :header-rows: 1
 
    * - Figure
@@ -763,34 +763,36 @@ power and IR drop, stand in the table that follows.
    * - setup and hold slack inside the block (sign-off)
      - +67.9 and +18.0 ps
      - +42.8 and +17.6 ps
+   * - static IR drop, worst rail, at the listed power sources
+     - 2.11% (14.8 mV)
+     - 2.40% (16.8 mV, VSS)
 
-.. list-table:: Largest value in each SS timing-model table, by port group (ps, run 19)
+.. list-table:: Largest value in each SS timing-model table, by port group (ps, run 22; scripts/liberty_arcs)
    :header-rows: 1
 
    * - Arc
      - Release 1.2
-     - Release 2.0 (run 19)
+     - Release 2.0
    * - ``rsp_data`` clock to output
      - 1,030.8
-     - 930.1
+     - 959.0
    * - ``cmd_ready`` clock to output
      - 920.9
-     - 955.4
+     - 974.4
    * - ``flush_tdata`` clock to output
      - 944.4
-     - 875.9
+     - 849.7
    * - ``cmd_data`` setup
      - 58.8
-     - 71.5
+     - 124.2
    * - ``rsp_ready`` setup
      - 24.7
-     - 97.1
+     - 61.5
    * - ``flush_tready`` setup
      - 12.8
-     - -0.9
+     - 81.7
 
 The tables' largest entries sit at their slowest input slew and largest
 load, so they bound the arcs rather than give the value at the chip's own
-load; the chip must read the 2.0 Liberty itself. The pin fix moves ports that
-these arcs end on by a few tracks, so the release run's views replace these
-figures, and its IR drop is not yet measured here.
+load; the chip must read the 2.0 Liberty itself. The 1.2 column is read from
+run 16's SS view by the same script.
