@@ -268,14 +268,15 @@ findings of the release 1.0 review that bear on its views are listed below.
      - medium
      - The 2.0 release run is made from a clone that stands where the lock
        applies.
-     - The lock check in the 2.0 release run in ``runs/``.
+     - The lock check of run 22, the 2.0 release run: 3 of 3 items passed.
    * - R24
      - Finding of the 1.2 release review: the README's list of 1.1's weak
        points still said that the fall of shift-mode setup at SS was not
        traced, while the integration notes trace it stage by stage.
      - low
      - The README is corrected to agree with the integration notes.
-     - The README of the 2.0 release run.
+     - The README's section Release 1.1, from commit a4f9949 on; run 22
+       built its commit.
    * - R25
      - Finding of the 1.2 release review: CI took 1,478 s against its aim of
        about 20 minutes.
@@ -309,8 +310,9 @@ found are listed below.
      - No change adds a cycle that the bench counts. The traversal step stays
        three cycles. A ready input with a wide fan-out may get a skid
        register, which adds no latency.
-     - The locked bench on the RTL and the netlists in the 2.0 release run;
-       the reset checks on the 8533 RTL.
+     - The locked bench on the RTL and the netlists in run 22, the 2.0
+       release run (bench 16 of 16, gate-level 24 of 24, 15.7 cycles per
+       operation); the reset checks on the 8533 RTL (0 of 12 runs failed).
    * - H2
      - Folding the 1.1 and 1.2 patches into main's sources makes the patched
        copies fail, since the patches no longer apply, and the flow would
@@ -322,7 +324,7 @@ found are listed below.
        release target in a clone without the releases' history fails and
        says so.
      - Release 1.2's final DEF reproduced by ``make layout-1.2`` from a fresh
-       clone of main, in the reproduction run in ``runs/``.
+       clone of main, in run 17.
    * - H3
      - The crossing and reset bound falls from 1,072 to 937.5 ps in both
        modes. Release 1.0's shift-mode path from the APB write data to
@@ -332,8 +334,9 @@ found are listed below.
      - Both mode files bound the crossings at 937.5 ps, and the crossings
        each way and the ``FILL`` and ``NEARLY_FULL`` read are classes of the
        path report.
-     - ``make path-classes`` at placement; sign-off slack in ``func`` and
-       ``shift``.
+     - ``make path-classes`` at placement (run 18) and on the final layout
+       (run 22); sign-off slack in ``func`` and ``shift`` in run 22 (crossings
+       +128.3 ps, ``FILL`` and ``NEARLY_FULL`` read +233.4 ps).
    * - H4
      - Synthesis driven to 937.5 ps could grow the cells past what the fixed
        outline takes at 53%, and the die is a limit, so the floorplan check
@@ -342,11 +345,13 @@ found are listed below.
      - A budget of 12,118 um² for the synthesized cells at the floorplan.
        Synthesis keeps release 1.0's settings with the new period, and timing
        is closed by threshold choice and sizing after placement.
-     - The first synthesis of the 8533 grade and the floorplan check.
+     - The first synthesis of the 8533 grade and the floorplan check (run 18:
+       11,280.7 um², 52.80% of the core; run 22: 84 of 84 passed).
    * - H5
      - The bench's twelve runs and their seeds stand in ``design.json``,
        which the lock does not hold, so a run could be dropped or reseeded
        while the locked bench files stay the same.
      - medium
      - The bench section of ``design.json`` stays release 1.2's.
-     - The bench items of the 2.0 release run.
+     - The bench items of run 22, the 2.0 release run: 16 of 16 passed with
+       1.2's twelve runs and seeds.

@@ -687,6 +687,14 @@ then (``memtable_engine_reset_check``). With mutant 103 in, all 12 runs
 failed; without it, none did. ``tests/cases/bridge_reset_early.patch`` is that
 mutant as a fault entry of the 8533 configuration.
 
+The release run of 2.0 (run 22 in the run records, commit b61e7df) ran the
+sign-off command's mutants check on the 8533 sources: 28 of 30 mutants
+caught over all modules (one more proved equivalent) and 17 of 20 in control
+logic, against bars of 85% and 70%. Its survivors are mutants 13, 21, 94, 102
+and 103, the same as run 20's; 21, 94, 102 and 103 are caught by the reset
+checks, which the mutants check does not run, and 13 only reorders two
+results that finish in the same cycle.
+
 Seen to fail: ``tests/cases/nearly_full_threshold.patch`` makes ``NEARLY_FULL``
 take count bits [8:7] only, so that it rises at 384 nodes. It patches
 ``rtl/control_registers.sv``, and the 8533 configuration lists it as a fault
@@ -747,7 +755,8 @@ Not checked
   but does not judge it. Mutant 13 changes only the order of two results that
   finish in the same cycle.
 - Reset of registers that no port shows while the units are in reset (mutants
-  21, 94 and 102). The reset checks see them, outside signoff.
+  21, 94 and 102), and the APB bridge leaving reset before the west strip
+  (mutant 103). The reset checks see them, outside signoff.
 - The moment a draining bank is emptied. The interface says a bank becomes
   empty once every get that was searching it "has answered". The RTL empties
   it once each of those gets has its result from that bank, which can be a
