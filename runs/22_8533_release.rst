@@ -10,7 +10,9 @@ checks passed; not applicable: frozen, antenna, rebuilt, levels), the lock
 check among those passed, and every check of our own passed. It is release
 2.0, the speed grade 8533 at 937.5 ps.
 
-Commits after b61e7df change only documents and run records.
+Commits after b61e7df change only documents, run records and a measurement
+script that the run does not use (``scripts/liberty_arcs``, for the
+integration notes' timing-model table).
 
 Layout
 ------
