@@ -283,7 +283,8 @@ findings of the release 1.0 review that bear on its views are listed below.
      - low
      - CI runs only the configuration of the speed grade 8533. The releases
        of the 933 MHz grade build from their release commits outside CI.
-     - CI's time recorded with the 2.0 release run in ``runs/``.
+     - CI's time in run 22's record: 1,155 s on a clean clone of 5c1878a,
+       alone on the machine.
 
 Release 2.0 is the speed grade 8533: release 1.2's block clocked at 937.5 ps
 for LPDDR5X-8533 DRAM, with the same ports, pins, outline and cycle behaviour.

@@ -202,6 +202,16 @@ workload takes less energy since it ends sooner. The clock report's insertion
 (317.9 ps) is the latest sink of the tree, and the clocks check's latency the
 mean, which is why they differ.
 
+CI
+--
+
+After the run, ``.ci/run`` on a clean clone of 5c1878a (this record's commit)
+standing where the locked copies are found, with an empty environment and an
+empty HOME, alone on the machine, passed in 1,155 s: lock 3 of 3, design,
+bench 16 of 16, coverage, mutants (survivors 13, 21, 94, 102, 103), four-state
+check, reset checks 0 of 12 failed, placement, equivalence of the placed
+netlist, the early sign-off and the floorplan check (84 passed).
+
 Path classes of the trial, before and after
 -------------------------------------------
 
