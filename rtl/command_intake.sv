@@ -1,8 +1,10 @@
 // Command intake of the memtable engine. A command enters the input register only when a free context has been
 // reserved for it, and leaves in port order as a START message on the broadcast chain. A put or delete takes the
-// next sequence number and the next node of the active bank. A get takes its bound and the searchable banks seen at
-// acceptance, and its key is matched over three cycles against every put and delete still in flight, so that the
-// merge sees the newest such entry at or below the bound beside the four bank results.
+// next sequence number and the next node of the active bank. Once the counter has given out its last value, a
+// put or delete is answered with the error status and written nowhere, until a sequence load or a reset. A get
+// takes its bound and the searchable banks seen at acceptance, and its key is matched over three cycles against
+// every put and delete still in flight, so that the merge sees the newest such entry at or below the bound beside
+// the four bank results.
 module command_intake
   import memtable_pkg::*;
 #(
@@ -93,6 +95,7 @@ module command_intake
   logic [BANKS-1:0] input_mask;
 
   logic [SEQUENCE_BITS-1:0] last_sequence;
+  logic sequence_spent;
   logic [SEQUENCE_BITS-1:0] get_bound;
 
   logic input_is_get;
@@ -130,8 +133,8 @@ module command_intake
   assign input_is_put = input_opcode == OPCODE_PUT || input_opcode == OPCODE_DELETE;
   assign input_is_reserved = input_opcode == OPCODE_RESERVED;
   assign dispatch_get = input_valid && input_is_get && !message_valid;
-  assign put_dispatch = input_valid && input_is_put && !message_valid && put_slot;
-  assign dispatch_error = input_valid && input_is_reserved;
+  assign put_dispatch = input_valid && input_is_put && !sequence_spent && !message_valid && put_slot;
+  assign dispatch_error = input_valid && (input_is_reserved || (input_is_put && sequence_spent));
   assign dispatch = dispatch_get || put_dispatch || dispatch_error;
   assign input_empty_next = !accept && (!input_valid || dispatch);
 
@@ -187,7 +190,7 @@ module command_intake
 
   // A get in the input register holds its banks, so none is cleared before its START goes out
   assign hold_mask = (input_valid && input_is_get) ? input_mask : '0;
-  assign put_waiting = input_valid && input_is_put && !active_valid;
+  assign put_waiting = input_valid && input_is_put && !sequence_spent && !active_valid;
 
   // Sequence counter, incremented as two halves so that the upper carry chain runs beside the lower one
   localparam int HALF_BITS = SEQUENCE_BITS / 2;
@@ -212,6 +215,16 @@ module command_intake
     end
   end
 
+  // Set when the last value, all ones, is given out; the counter then reads 0. It changes no decoding of the put
+  // just dispatched, whose put bit bank 0 takes from the input register at the next edge.
+  always_ff @(posedge clock) begin
+    if (reset || sequence_load) begin
+      sequence_spent <= 1'b0;
+    end else if (put_dispatch && &next_sequence) begin
+      sequence_spent <= 1'b1;
+    end
+  end
+
   assign get_bound = (input_field < last_sequence) ? input_field : last_sequence;
   assign active_onehot = BANKS'(1) << active_bank;
   assign put_locator = (input_opcode == OPCODE_PUT) ? input_field[LOCATOR_BITS-1:0] : '0;
@@ -220,7 +233,7 @@ module command_intake
   assign context_write = dispatch;
   assign context_write_id = input_id;
   assign context_write_tag = input_tag;
-  assign context_write_opcode = input_opcode;
+  assign context_write_opcode = dispatch_error ? OPCODE_RESERVED : input_opcode;
   assign context_write_key = input_key;
   assign context_write_locator = put_locator;
   assign context_write_sequence = input_is_put ? next_sequence : get_bound;
@@ -232,7 +245,7 @@ module command_intake
     dispatch_pending = '0;
     if (input_is_get) begin
       dispatch_pending = {1'b1, input_mask};
-    end else if (input_is_put) begin
+    end else if (input_is_put && !sequence_spent) begin
       dispatch_pending = {1'b0, active_onehot};
     end
   end

@@ -283,7 +283,7 @@ module flush_unit
     end
   end
 
-  // Checks run only while check_enable, the east core reset synchronizer's output, is high. It falls as soon
+  // Checks run only while check_enable, the core reset synchronizer's output, is high. It falls as soon
   // as rst_n does, whatever the start state, and rises only after the pipelined reset has reached us.
 
   // Invariants: no entry without a free page, no ring overflow, and a waiting beat stays until it is taken

@@ -131,15 +131,6 @@ module memtable_engine
     .reset_n_out(core_reset_n)
   );
 
-  // A second core reset synchronizer in the east closes the stream port at once without a path across the die
-  logic east_reset_n;
-
-  reset_synchronizer u_east_reset_sync (
-    .clock(relay_clock[3]),
-    .reset_n_in(rst_n),
-    .reset_n_out(east_reset_n)
-  );
-
   reset_synchronizer u_apb_reset_sync (
     .clock(apb_clk),
     .reset_n_in(apb_rst_n),
@@ -158,8 +149,6 @@ module memtable_engine
   logic east_reset;
   logic core_ready;
   logic east_ready;
-  logic port_enable;
-  logic east_port_enable;
 
   always_ff @(posedge west_clock) begin
     reset_root <= !core_reset_n;
@@ -189,9 +178,8 @@ module memtable_engine
     east_ready <= !east_reset_stage && !east_reset;
   end
 
-  // The ports move nothing from the assertion of rst_n until a cycle after every unit has left reset
-  assign port_enable = core_ready && core_reset_n;
-  assign east_port_enable = east_ready && east_reset_n;
+  // The ports close on clk edges only, from registers: the west ports at the second edge after rst_n falls and
+  // the stream port at the third, and open a cycle after every unit has left reset
 
   // West strip
   logic allocate;
@@ -279,7 +267,7 @@ module memtable_engine
     .clock(west_clock),
     .reset(west_reset),
     .check_enable(core_reset_n),
-    .port_enable(port_enable),
+    .port_enable(core_ready),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),
@@ -422,7 +410,7 @@ module memtable_engine
     .clock(west_clock),
     .reset(west_reset),
     .check_enable(core_reset_n),
-    .port_enable(port_enable),
+    .port_enable(core_ready),
     .done(done),
     .context_tag(context_tag),
     .context_opcode(context_opcode),
@@ -638,8 +626,8 @@ module memtable_engine
   flush_unit u_flush_unit (
     .clock(east_clock),
     .reset(east_reset),
-    .check_enable(east_reset_n),
-    .port_enable(east_port_enable),
+    .check_enable(core_reset_n),
+    .port_enable(east_ready),
     .flush_in(flush_chain[BANKS]),
     .flush_space(flush_space_chain[BANKS]),
     .run_done(run_done_east),
