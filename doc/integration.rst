@@ -7,15 +7,16 @@ know to place, connect, time, power and test each copy. The port contract is in
 the interface document, and the design in the specification.
 
 ``make signoff`` builds release 2.0, the speed grade 8533. It drops into the
-same slots as release 1.2, with the same pins, outline, macros, function, cycle
-behaviour, power grid and routing over the block. The sections Views to Scan
+same slots as release 1.2, with the same pins, outline, macros, power grid and
+routing over the block, and the same function and cycle behaviour apart from the
+two port changes that the section Release 2.0 lists. The sections Views to Scan
 describe the block as built for the 933 MHz grade, release 1.0, with figures
 from run 09 in the run records, whose layout release 1.0 (run 10) repeats. The
 sections Release 1.1 and Release 1.2 list what those releases changed, with
 figures from runs 13, 14 and 16. What these sections say holds for 2.0 unless
 the section Release 2.0 says otherwise, and their figures are the 933 MHz
-grade's. The make targets and scripts that the sections Release 1.1 and
-Release 1.2 name are in those releases' commits.
+grade's. The make targets and scripts that the sections Release 1.1 and Release
+1.2 name are in those releases' commits.
 
 Views
 -----
@@ -231,17 +232,24 @@ afterwards would otherwise answer "absent" for a key the host cannot find yet,
 and the host would go on to an older value.
 
 Second, a core reset can cut a run short without ``flush_tlast``, and the DRAM
-writer is not reset with the engine. Bit 210 of every beat marks the first entry
-of a run. When such a beat arrives while a packet is open, the receiver drops
-the open packet.
+writer is not reset with the engine. ``flush_tvalid`` still changes only on
+``clk`` edges, and the last beat of a cut run can move up to the third edge
+after ``rst_n`` falls (interface document, section Resets). Bit 210 of every
+beat marks the first entry of a run. When such a beat arrives while a packet is
+open, the receiver drops the open packet.
 
 Resets
 ------
 
 ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and synchronized inside.
 The core reset must be held for at least 64 ``clk`` cycles, and the APB reset for
-at least 4 ``apb_clk`` cycles. Either can be asserted alone. The interface
-document gives what each does.
+at least 4 ``apb_clk`` cycles. Either can be asserted alone. The core ports
+change only on ``clk`` edges, at a core reset too. The APB outputs
+(``apb_pready``, ``apb_pslverr`` and ``apb_prdata``) are gated by the output of
+the APB reset synchronizer, which asserts with no clock, so they can fall
+between ``apb_clk`` edges. That is harmless, because ``apb_rst_n`` is the APB
+reset (PRESETn in AMBA APB), which also resets the requester. The interface
+document gives what each reset does.
 
 Routing over the block
 ----------------------
@@ -685,7 +693,8 @@ Release 2.0
 -----------
 
 Release 2.0 is the speed grade 8533 (specification, section Speed grade 8533).
-It has release 1.2's function with ``clk`` at 937.5 ps (1,066.7 MHz) at SS,
+It has release 1.2's function, apart from the port outputs at a core reset and
+the end of the sequence range, with ``clk`` at 937.5 ps (1,066.7 MHz) at SS,
 the transfer rate of LPDDR5X-8533 DRAM divided by eight, so that the flush
 stream reaches the DRAM writer without a crossing. Its layout is built anew
 from the RTL, so every view is the 2.0 layout's own, and ``make views`` writes
@@ -723,6 +732,13 @@ them under the names of the section Views.
      - 214 groups, seeded by ECO in release 1.1; release 1.2 uses nine of
        their gates
      - placed by the flow at placement, for later metal-only changes
+   * - ``cmd_ready``, ``rsp_valid`` and ``flush_tvalid`` at a core reset
+     - fall when ``rst_n`` falls, between ``clk`` edges
+     - change only on ``clk`` edges (interface document, section Resets)
+   * - a put or delete after sequence 2^48 - 1
+     - given sequence 0 and written, the counter running on
+     - answered with an error and not written (interface document, section
+       Sequence numbers)
 
 The clock insertion and skew targets stay at 350 ps and 80 ps, and the chip
 balances the four copies on the mean register arrival of the 2.0 clock report.
@@ -731,9 +747,9 @@ The DRAM writer keeps the two rules of the section Flush stream receiver.
 The pins and the outline, 378.00 by 191.16 um, are 1.2's. The pin check
 (``scripts/check_pins``) holds the outline and every pin's name, direction,
 use, layer and rectangles of the 2.0 abstract to a list written from 1.2's LEF
-(``signoff/pins_release_1_2.txt``). The 18 macros, the function and the cycle
-behaviour at every port are 1.2's, and release 1.2's locked bench passes on the
-2.0 RTL. The power grid and the bump landing points are 1.2's, since the
+(``signoff/pins_release_1_2.txt``). The 18 macros are 1.2's, and so are the
+function and the cycle behaviour at every port, apart from the two port rows of
+the table above. The power grid and the bump landing points are 1.2's, since the
 sign-off configuration lists the same power sources. The abstract obstructs the
 whole die on every layer, pins included, as 1.2's does, so the chip routes
 around the block and reaches its pins as the section Routing over the block

@@ -27,14 +27,16 @@ Clocks and resets
      - Core reset, active low, asynchronous assertion. Synchronized inside.
    * - ``apb_clk``
      - in
-     - APB clock, 10 ns, asynchronous to ``clk``.
+     - APB clock, 10 ns, asynchronous to ``clk``. It may stop while no APB
+       access is under way. The core does not need it.
    * - ``apb_rst_n``
      - in
      - APB reset, active low, asynchronous assertion. Synchronized inside.
 
 Releases 1.0 to 1.2, the 933 MHz grade, run ``clk`` at 1,072 ps. Release 1.2
-otherwise has this interface. Release 1.1 lacks bit 31 of ``FILL``, and release
-1.0 lacks the register.
+otherwise has this interface, apart from the port outputs at a core reset (see
+Resets) and the end of the sequence range (see Sequence numbers). Release 1.1
+lacks bit 31 of ``FILL``, and release 1.0 lacks the register.
 
 Command port
 ------------
@@ -56,9 +58,11 @@ Command port
      - 256
 
 A command is accepted in a cycle where ``cmd_valid`` and ``cmd_ready`` are both
-high. ``cmd_ready`` is driven from a register and does not depend on
-``cmd_valid`` or ``cmd_data`` in the same cycle. Commands are taken in port
-order, and "accepted before" below always means earlier in that order.
+high. ``cmd_ready`` is driven from registers and does not depend on
+``cmd_valid`` or ``cmd_data`` in the same cycle. The host may lower
+``cmd_valid`` or change ``cmd_data`` before its command is accepted. The engine
+takes the word on the port in the cycle of acceptance. Commands are taken in
+port order, and "accepted before" below always means earlier in that order.
 
 .. list-table:: Command word
    :header-rows: 1
@@ -107,8 +111,9 @@ Response port
      - 128
 
 A response leaves in a cycle where ``rsp_valid`` and ``rsp_ready`` are both high.
-Once ``rsp_valid`` is high, it stays high and ``rsp_data`` stays stable until the
-response is taken (outside a core reset).
+``rsp_valid`` and ``rsp_data`` are driven from registers and do not depend on
+``rsp_ready`` in the same cycle. Once ``rsp_valid`` is high, it stays high and
+``rsp_data`` stays stable until the response is taken (outside a core reset).
 
 .. list-table:: Response word
    :header-rows: 1
@@ -158,7 +163,8 @@ response is taken (outside a core reset).
      - the sequence given to it
    * - 4
      - error
-     - a command with the reserved opcode 3
+     - a command with the reserved opcode 3, or a put or delete after sequence
+       2^48 - 1 has been given out (see Sequence numbers)
      - 0
      - 0
 
@@ -253,11 +259,13 @@ APB port
      - 1
 
 The port is an APB3 completer in ``apb_clk``. Every access takes wait states
-while it crosses to ``clk`` and back, typically four to six ``apb_clk`` cycles.
-Addresses are byte addresses of 32-bit registers; ``apb_paddr[1:0]`` is ignored.
-An access to an unlisted address, or a write to a read-only register, completes
-with ``apb_pslverr`` high and changes nothing. ``apb_prdata`` is 0 in every cycle
-where ``apb_pready`` is low, and for writes and errors.
+while it crosses to ``clk`` and back, at most five (for an access that follows
+the previous one at once). Addresses are byte addresses of 32-bit registers;
+``apb_paddr[1:0]`` is ignored. An access to an unlisted address, or a write to a
+read-only register, completes with ``apb_pslverr`` high and changes nothing.
+Bits that a register does not list read 0 and are ignored by writes.
+``apb_prdata`` is 0 in every cycle where ``apb_pready`` is low, and for writes
+and errors.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -277,7 +285,7 @@ where ``apb_pready`` is low, and for writes and errors.
      - read/write
      - 0
      - bit 0 ``FLUSH_PAUSE``: while 1, no new run starts. A run already
-       started finishes. Other bits read 0 and are ignored.
+       started finishes.
    * - 0x008
      - ``STATUS``
      - read
@@ -289,23 +297,24 @@ where ``apb_pready`` is low, and for writes and errors.
      - ``HEIGHT_SEED``
      - read/write
      - 0xACE1
-     - bits [15:0]: state of the height generator. A write loads it. A write of
-       0 completes with an error and changes nothing.
+     - bits [15:0]: state of the height generator. A write loads it. A write
+       whose bits [15:0] are 0 completes with an error and changes nothing.
    * - 0x010
      - ``SEQUENCE_LOW``
      - read/write
      - 1
-     - bits [31:0] of the next sequence to be given out. A write holds the value
-       until ``SEQUENCE_HIGH`` is written.
+     - bits [31:0] of the next sequence to be given out, 0 when there is none
+       (see Sequence numbers). A write holds the value until ``SEQUENCE_HIGH``
+       is written.
    * - 0x014
      - ``SEQUENCE_HIGH``
      - read/write
      - 0
-     - bits [15:0]: bits [47:32] of the next sequence. A write loads the whole
-       48-bit counter from this value and the held low word, if no bank holds
-       an entry (the active bank has given out no node and every other bank is
-       empty) and no context is in use. Otherwise it completes with an error and
-       changes nothing.
+     - bits [15:0]: bits [47:32] of the next sequence, 0 when there is none.
+       A write loads the whole 48-bit counter from this value and the held low
+       word, if no bank holds an entry (the active bank has given out no node
+       and every other bank is empty) and no context is in use. Otherwise it
+       completes with an error and changes nothing.
    * - 0x018
      - ``PUT_COUNT``
      - read
@@ -327,7 +336,6 @@ where ``apb_pready`` is low, and for writes and errors.
      - 0
      - bits [8:0]: nodes given out in the active bank, 0 to 511. Bit 31,
        ``NEARLY_FULL``: 1 while bits [8:6] are all 1 (448 nodes or more).
-       Bits [30:9] read 0.
 
 The held low word is 1 after a core reset, the low word of the counter's reset
 value. A read of ``SEQUENCE_LOW`` returns the counter's low word, not the held
@@ -399,9 +407,19 @@ Operation
 Sequence numbers
 ~~~~~~~~~~~~~~~~
 
-Each accepted put or delete is given the next sequence number, starting at 1
-after a core reset and counting up by one. A get's bound is the lower of its
-snapshot and the last sequence given out before it was accepted (0 if none).
+Each put or delete is given the next sequence number when it leaves the input
+register, in port order, starting at 1 after a core reset and counting up by
+one. A get's bound is the lower of its snapshot and the last sequence given out
+before it was accepted (0 if none).
+
+Once a put or delete has been given 2^48 - 1, the counter has no next value,
+and ``SEQUENCE_LOW`` and ``SEQUENCE_HIGH`` read 0. Every later put or delete is
+accepted (``PUT_COUNT`` counts it) and then handled like a command with the
+reserved opcode. It is answered with the error status, locator 0 and sequence 0,
+and is not written, so no get sees it. Gets are still answered, with a bound of
+the lower of their snapshot and 2^48 - 1. A new range starts with a
+``SEQUENCE_HIGH`` write, which is taken only on an empty engine, or with a core
+reset, which returns the counter to 1.
 
 Gets
 ~~~~
@@ -409,9 +427,11 @@ Gets
 A get answers with the entry of its key that has the highest sequence at or
 below its bound, among every put and delete accepted before it whose bank was
 searchable when the get was accepted, or whose run had not yet been handed over
-(see below). A put entry answers "found", a delete entry "deleted", and no entry
-"absent". Gets see every put and delete accepted before them, even one that is
-still being linked, and none accepted after them.
+(see below). It may also answer from a put or delete whose response had not yet
+left when the get was accepted, even after that put's run was handed over. A put
+entry answers "found", a delete entry "deleted", and no entry "absent". Gets see
+every put and delete that was accepted before them and given a sequence, even
+one that is still being linked, and none accepted after them.
 
 Example: put K (sequence 10, locator A), put K (11, B), delete K (12). A get of K
 with snapshot 9 answers absent, with 10 found A 10, with 11 found B 11, and with
@@ -421,10 +441,11 @@ found A 10 whatever its snapshot above 10.
 Puts and deletes
 ~~~~~~~~~~~~~~~~
 
-A put or delete goes into the active bank and is answered "written" once it is
-linked there. Two entries with the same key and different sequences both stay
-in the bank, the newer first. Puts to one key or one gap, in any number and at
-any spacing, all end up in the bank in the order above.
+A put or delete that is given a sequence goes into the active bank and is
+answered "written" once it is linked there. Two entries with the same key and
+different sequences both stay in the bank, the newer first. Puts to one key or
+one gap, in any number and at any spacing, all end up in the bank in the order
+above.
 
 Bank rotation
 ~~~~~~~~~~~~~
@@ -454,11 +475,12 @@ Back-pressure
 The engine holds up to ``NUM_CONTEXTS`` commands (6 in this build) between
 acceptance and the moment their response is taken, the one in the input register
 included. With all of them in use, ``cmd_ready`` stays low until a response
-leaves. Holding ``rsp_ready`` low therefore stops command intake after at most
-``NUM_CONTEXTS`` commands. Holding ``flush_tready`` low stops the stream. Once the
-active bank has frozen and no bank is empty, gets are still
-accepted and answered until the next put or delete reaches the input register,
-which then waits as above.
+leaves. Holding ``rsp_ready`` low therefore stops command intake after exactly
+``NUM_CONTEXTS`` commands, or fewer while a put or delete waits in the input
+register for an empty bank. Holding ``flush_tready`` low stops the stream. Once
+the active bank has frozen and no bank is empty, gets are still accepted and
+answered until the next put or delete reaches the input register, which then
+waits as above.
 
 Latency
 -------
@@ -497,7 +519,9 @@ earlier run was handed over more than 16 cycles before that response, and every
 get accepted up to 16 cycles after that handover has been answered by then (such
 a get can hold the previous bank and delay the start by a cycle). Most of this
 time goes into reading the bank's first 64 entries, one every three cycles,
-before the first beat can leave.
+before the first beat can leave. When ``FLUSH_PAUSE`` is cleared while a bank is
+frozen, the same 202 cycles count from the completion of that write, under the
+same other conditions.
 
 Resets
 ------
@@ -520,18 +544,26 @@ Resets
        keep their values. A write cut by the reset either takes effect whole or
        not at all.
 
-While ``rst_n`` is low, and until the core leaves reset, ``cmd_ready``,
-``rsp_valid`` and ``flush_tvalid`` are low, so no command, response or beat moves.
-The core leaves reset within 8 ``clk`` cycles after ``rst_n`` rises. APB accesses
-made while the core is in reset complete with ``apb_pslverr`` high, read 0 and
-change nothing. While ``apb_rst_n`` is low, ``apb_pready`` is low. The two resets
-may be asserted in any order and overlap in any way.
+``cmd_ready``, ``rsp_valid`` and ``flush_tvalid`` change only on rising edges of
+``clk``, at a core reset too. After ``rst_n`` falls, ``cmd_ready`` and
+``rsp_valid`` are low from the second rising edge and ``flush_tvalid`` from the
+third, and all three stay low until the core leaves reset. No command, response
+or beat moves from the fourth edge until then, and a command taken at an earlier
+edge is dropped without a response, like every command in flight. An edge that
+comes too soon after the fall of ``rst_n`` for the engine to see it does not
+count. The core leaves reset within 8 ``clk`` cycles after ``rst_n`` rises. APB
+accesses made while the core is in reset complete with ``apb_pslverr`` high,
+read 0 and change nothing. While ``apb_rst_n`` is low, ``apb_pready`` is low.
+The two resets may be asserted in any order and overlap in any way.
 
-The minimum lengths cover what each reset must clear. The core reset passes a
-two-stage synchronizer, a reset pipeline of three stages and the port register
-before every core register and port is cleared, which takes 6 cycles. The APB
-side never has to see the core reset, because the core side of the APB handshake
-keeps running through it and answers every request with an error while the core
-is in reset. 64 cycles (60.0 ns) leaves a wide margin over the 6 that are needed.
-The APB reset must clear its two-stage synchronizers, and the core side must see
-the request fall, which takes 3 ``clk`` cycles, well inside one ``apb_clk`` cycle.
+The minimum lengths cover what each reset must clear. The core reset asserts a
+two-stage synchronizer at once and passes a reset pipeline of three stages, so
+it clears every core register at the fourth ``clk`` edge after ``rst_n`` falls.
+The synchronizer releases only at the second edge after ``rst_n`` rises, so even
+the shortest pulse holds the registers in reset through the fifth edge, and the
+ports open at the sixth. The APB side never has to see the core reset, because
+the core side of the APB handshake keeps running through it and answers every
+request with an error while the core is in reset. 64 cycles (60.0 ns) leaves a
+wide margin over the 6 that the shortest reset takes. The APB reset must clear
+its two-stage synchronizers, and the core side must see the request fall, which
+takes 3 ``clk`` cycles, well inside one ``apb_clk`` cycle.

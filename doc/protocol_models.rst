@@ -86,9 +86,10 @@ What the models leave out
 -------------------------
 
 The message model leaves out the response queue and ``rsp_ready``
-back-pressure, resets, the APB sequence load, opcode 3, the page buffers
-(one beat register stands for them), the timing of a search and all levels
-above 0. It has two banks instead of four and takes at most one get in a run.
+back-pressure, resets, the APB sequence load, opcode 3, the end of the sequence
+range, the page buffers (one beat register stands for them), the timing of a
+search and all levels above 0. It has two banks instead of four and takes at
+most one get in a run.
 
 The pipeline model leaves out flush reads. They share the scheduler at second
 priority, but they only read a frozen bank, where no put links. It also leaves
@@ -107,9 +108,11 @@ follows them, with the differences listed in the bank document.
 Message level:
 
 #. A put's node is allocated in the active bank when the put is accepted. The
-   put stays in the in-flight match until its context is released, which
-   happens after its level-0 link, so it is always either matched or linked.
-   It is answered "written" when its context is released.
+   model's acceptance stands for the RTL's dispatch from the input register,
+   at which the put also takes its sequence. The put stays in the in-flight
+   match until its context is released, which happens after its level-0 link,
+   so it is always either matched or linked. It is answered "written" when its
+   context is released.
 #. The freeze rule is evaluated when a put's link completes: the bank freezes
    when all nodes are allocated and, after that put, no put is unlinked.
 #. Banks become active strictly in rotation order. When the next bank is not

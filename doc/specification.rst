@@ -14,9 +14,10 @@ testbench checks.
 The block is one flat ASAP7 layout with 18 SRAM macros. This document is the
 plan of release 2.0, the speed grade 8533, clocked at 937.5 ps (1,066.7 MHz).
 Its clock is the LPDDR5X-8533 transfer rate divided by eight, so a flushed run
-reaches the DRAM writer without a clock crossing. It has the function, ports,
-pins and outline of release 1.2, the last release of the 933 MHz grade, which
-section Releases of the 933 MHz grade describes.
+reaches the DRAM writer without a clock crossing. It has the ports, pins and
+outline of release 1.2, the last release of the 933 MHz grade, which section
+Releases of the 933 MHz grade describes, and its function apart from the port
+outputs at a core reset and the end of the sequence range.
 
 Function
 --------
@@ -55,17 +56,20 @@ get searches every bank that is searchable when it is accepted, and in parallel
 it is compared with every put and delete still in flight. The merge answers with
 the highest sequence among the five candidates.
 
-A put (or delete) is given the next sequence number when it is accepted, a node
-of the active bank and a height. Each further level is taken with probability
-1/4, up to five levels. It searches the active bank and records its predecessor
-and successor at every level. It then takes the bank's link token, which one put
-holds at a time, reads each recorded predecessor again and steps right while the
-next node sorts before it, because another put may have linked into the same gap
-since its search. It writes its key and its whole record with the successors it
-found, and links itself bottom-up, one read-modify-write of the predecessor's
-record for each level. Every level is therefore a sorted list in every cycle, and
-a concurrent get never meets a broken one. The put is answered "written" once
-its last level is linked.
+A put (or delete) is given the next sequence number when it leaves the input
+register, in port order, with a node of the active bank and a height. Each
+further level is taken with probability 1/4, up to five levels. It searches the
+active bank and records its predecessor and successor at every level. It then
+takes the bank's link token, which one put holds at a time, reads each recorded
+predecessor again and steps right while the next node sorts before it, because
+another put may have linked into the same gap since its search. It writes its
+key and its whole record with the successors it found, and links itself
+bottom-up, one read-modify-write of the predecessor's record for each level.
+Every level is therefore a sorted list in every cycle, and a concurrent get
+never meets a broken one. The put is answered "written" once its last level is
+linked. After a put or delete has been given 2^48 - 1, later ones are answered
+with an error and not written until a sequence load or a core reset (interface
+document, section Sequence numbers).
 
 Banks rotate in the order 0, 1, 2, 3. One bank is active and takes every put. It
 freezes when all 511 nodes are allocated and no put that was given one of its
@@ -192,13 +196,16 @@ with an age order among searches so that no context starves.
 Throughput
 ----------
 
+The goal is one operation every 24 cycles. It holds while the active bank fills
+from empty to full with ``rsp_ready`` high, whatever the other three banks hold.
+
 At 511 entries a search takes about 16 node reads: about 12 moves right and 4
 reads that overshoot. A put costs about 19 issue slots in the active bank
 (search, revalidation, node write and links) and a get about 16 in every bank.
 With puts and gets mixed evenly at one operation per 24 cycles, the active bank
 is busy about (19 + 16) / 2 / 24 = 73% of the cycles when it is nearly full. A
 get needs about 16 steps of 3 cycles, so about 60 cycles of latency with queuing,
-and about three operations must be in flight to sustain the rate, against eight
+and about three operations must be in flight to sustain the rate, against six
 contexts. The workload run measures the figure (section Verification).
 
 Clocks
@@ -316,7 +323,9 @@ transfer rate divided by eight, 8,533.3 MT/s / 8 = 1,066.7 MHz, so ``clk`` runs 
 937.5 ps at SS, 0.63 V and 100 °C. The goal stays at 24 cycles per operation,
 so the engine does 14% more operations a second than at 1,072 ps
 (1,072 / 937.5 = 1.143). The block is release 1.2's, with ``NEARLY_FULL`` in
-bit 31 of ``FILL``, and it behaves cycle for cycle the same at every port.
+bit 31 of ``FILL``, and it behaves cycle for cycle the same at every port,
+apart from the port outputs at a core reset and the end of the sequence range
+(interface document, sections Resets and Sequence numbers).
 
 Each core port budget keeps its share of the period, rounded up to the half
 picosecond. The rest of the period is what the block has inside, between the
@@ -400,11 +409,11 @@ budgets and the bounds above, they are the limits of the 933 MHz grade.
 
 The top module, ports, pins, outline (378.00 by 191.16 um) and 18 macros are
 release 1.2's. The same scripts build the floorplan, pin placement, power grid,
-clock tree structure and scan chains. The bench is release 1.2's and is locked.
-Its latency bounds, the first flush beat within 202 cycles and two cycles a bank
-for the relays, are the interface's, so no change may add a cycle that the
-bench counts. The traversal step stays three cycles. A ready input with a wide
-fan-out may get a skid register, which adds no latency.
+clock tree structure and scan chains. The bench's latency bounds, the first
+flush beat within 202 cycles and two cycles a bank for the relays, are release
+1.2's and the interface's, so no change may add a cycle that the bench counts.
+The traversal step stays three cycles. A ready input with a wide fan-out may get
+a skid register, which adds no latency.
 
 Resets
 ------
@@ -413,9 +422,10 @@ Each clock domain has a reset synchronizer built from two non-scan
 ``DFFASRHQNx1`` cells, which asserts at once and releases on the clock. The
 synchronized core reset is then pipelined across the die as a synchronous reset,
 because the kit's scan flops have no asynchronous reset. While a domain is in
-reset, its ports accept nothing: ``cmd_ready``, ``rsp_valid``, ``flush_tvalid`` and
-``apb_pready`` are gated by the synchronized reset. The minimum lengths and the
-effect of each reset are in the interface document.
+reset, its ports accept nothing. ``cmd_ready``, ``rsp_valid`` and ``flush_tvalid``
+are gated by registers of the core reset pipeline, so they change only on
+``clk`` edges, and ``apb_pready`` by the APB reset synchronizer's output. The
+minimum lengths and the effect of each reset are in the interface document.
 
 Scan
 ----
@@ -454,8 +464,9 @@ Floorplan
 ---------
 
 The RTL was frozen at commit d5579c4, and this grade's RTL is that RTL with
-release 1.2's ``FILL`` register added. The die is fixed at 378.00 by 191.16 um
-(72,260 um²), the outline that the 53% starting utilization gave the frozen
+release 1.2's ``FILL`` register added and with the port outputs at a core reset
+and the end of the sequence range that the interface gives. The die is fixed at
+378.00 by 191.16 um (72,260 um²), the outline that the 53% starting utilization gave the frozen
 RTL, and the specification holds it as a limit. The floorplan script takes
 the die as a fixed figure rather than deriving it from each synthesis, so a
 new tool version or a reasoned RTL fix cannot move it, and the floorplan
@@ -601,11 +612,12 @@ section Throughput stands in for that, and the workload run measures it.
 
 The self-checking testbench drives the ports only and checks every response and
 every flushed run against a transaction-level reference model written from the
-interface document. Its twelve runs, their coverage and the mutants they catch
-are in the testbench document. The bench and its model are release 1.2's and
-are locked, so this grade is held to the same behaviour and latency at the
-ports. The bank and the units outside it are described in their own documents,
-which give the pipeline, the put protocol and the assertions in the RTL.
+interface document. Its runs, their coverage and the mutants they catch are in
+the testbench document. The bench and its model come from release 1.2, and they
+hold this grade to 1.2's behaviour and latency at the ports wherever the
+interface keeps them. The bank and the units outside it are described in their
+own documents, which give the pipeline, the put protocol and the assertions in
+the RTL.
 
 The project's own checks cover what the sign-off command does not measure: the
 clock report on the sign-off parasitics of the routed layout (``make

@@ -33,6 +33,15 @@ A command leaves the input register (dispatch) in port order:
 * A command with the reserved opcode dispatches at once, without a message, and
   is answered with an error.
 
+A flag is set when the counter gives out its last value, 2^48 - 1, and cleared
+by a reset or a sequence load. While it is set, a put or delete takes the error
+path. It dispatches at once, without a message, and its context is written with
+the reserved opcode and no bank pending, so it takes no sequence, node or height
+and is answered with an error. The flag does not enter the put bit of the START
+message, because bank 0 takes that bit from the input register at the edge after
+dispatch, by which time the put that took the last value has already set the
+flag.
+
 At dispatch the context is written whole (tag, opcode, key, locator, and the
 sequence of a put or the bound of a get), and the START message goes out on the
 broadcast chain. Its valid bit, kind, bank mask, bound, node and height are
@@ -246,11 +255,12 @@ changed only in idle with acknowledge seen low, so it is stable whenever the cor
 can see the request high, and the response data is stable while acknowledge is
 high. Both are qualified crossings.
 
-An access completes about six ``apb_clk`` cycles after its setup phase (four to
-six in the bench): one edge to raise the request, two synchronizer edges and one
-answering edge in ``clk``, which together take well under one ``apb_clk`` cycle,
-two synchronizer edges back, and one edge for the completing registers. The next
-access can start once acknowledge is seen low again.
+An access from idle takes three wait states: one edge to raise the request, two
+synchronizer edges and one answering edge in ``clk``, which together take well
+under one ``apb_clk`` cycle, two synchronizer edges back, and one edge for the
+completing registers. The next request can rise only once acknowledge is seen
+low again, so an access that follows the previous one at once takes five, the
+most.
 
 Resets of the bridge
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,15 +299,15 @@ At power-up both resets must be applied. The acknowledge register is defined 3
 Control registers
 -----------------
 
-The control registers answer the bridge's access in the same cycle. Errors:
-any address outside 0x000 to 0x020, a write to a read-only register, a write of
-0 to ``HEIGHT_SEED``, and a write to ``SEQUENCE_HIGH`` unless every bank is empty
-(as defined under the bank manager) and no context is busy. ``SEQUENCE_LOW``
-writes the held low word (reset value 1), and a read returns the counter's low
-word. The write also keeps the held word minus one, so that a ``SEQUENCE_HIGH``
-load sets the intake's "last sequence given out" with only a 16-bit decrement in
-its path. The counters count registered pulses from the intake, one cycle after
-the acceptance.
+The control registers answer the bridge's access in the same cycle. Errors: any
+address outside 0x000 to 0x024, a write to a read-only register, a write to
+``HEIGHT_SEED`` whose bits [15:0] are 0, and a write to ``SEQUENCE_HIGH`` unless
+every bank is empty (as defined under the bank manager) and no context is busy.
+``SEQUENCE_LOW`` writes the held low word (reset value 1), and a read returns
+the counter's low word. The write also keeps the held word minus one, so that a
+``SEQUENCE_HIGH`` load sets the intake's "last sequence given out" with only a
+16-bit decrement in its path. The counters count registered pulses from the
+intake, one cycle after the acceptance.
 
 ``STATUS`` shows the bank states, the active bank (after a freeze with no empty
 bank, the bank that becomes active next), the number of busy contexts and whether
@@ -328,29 +338,31 @@ Its output goes through three register stages, all synchronous:
      - west clock, ``relay_clock`` of that bank, ``relay_clock`` of bank 3 for
        the east strip
    * - 4
-     - ``core_ready``
-     - west clock
+     - ``core_ready``, and ``east_ready`` for the stream port
+     - west clock, ``relay_clock`` of bank 3
 
 Every unit sees its reset at the same depth, so all leave reset in the same cycle.
-The west ports are gated by ``core_ready`` and by the synchronizer output itself,
-so ``cmd_ready`` and ``rsp_valid`` fall as soon as ``rst_n`` is asserted and rise
-one cycle after every unit has left reset, at the sixth ``clk`` edge after
-``rst_n`` rises (two synchronizer edges, three pipeline stages and ``core_ready``).
-The stream port on the east edge does the same with local copies, so that no
-port path crosses the die: a second synchronizer, ``u_east_reset_sync`` on bank
-3's relay clock, and a register ``east_ready`` that rises in the same cycle as
-``core_ready``. While a bank or the east strip is in reset, its clock gate is
-held open, so its registers see the reset whatever their live bit.
+The west ports are gated by the register ``core_ready`` alone and the stream
+port on the east edge by the register ``east_ready`` alone, a local copy on bank
+3's relay clock, so that no port path crosses the die and every port changes
+only on ``clk`` edges. ``core_ready`` follows the root stage and falls at the
+second ``clk`` edge after ``rst_n`` falls, and ``east_ready`` follows the east
+strip's stages and falls at the third. Both rise in the same cycle, one cycle
+after every unit has left reset, at the sixth ``clk`` edge after ``rst_n`` rises
+(two synchronizer edges, three pipeline stages and the ready register). While a
+bank or the east strip is in reset, its clock gate is held open, so its
+registers see the reset whatever their live bit.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core reset reaches every register at the fourth ``clk`` edge after ``rst_n``
-falls and holds for at least two edges after that, whatever the length of the
-pulse, because the synchronizer releases only on the second edge after ``rst_n``
-rises. No handshake has to see it, since the APB bridge answers requests during
-a core reset. Six ``clk`` cycles therefore clear every register of these units,
-and the interface's 64 ``clk`` cycles leave a wide margin.
+falls and is still applied at the fifth, whatever the length of the pulse,
+because the synchronizer releases only on the second edge after ``rst_n`` rises.
+No handshake has to see it, since the APB bridge answers requests during a core
+reset. Any pulse therefore clears every register of these units, and after the
+shortest the ports open again at the sixth ``clk`` edge. The interface's 64
+``clk`` cycles leave a wide margin.
 
 The APB reset clears the APB-side registers at the first ``apb_clk`` edge after
 ``apb_rst_n`` falls. The core side then sees the request low within two ``clk``
@@ -375,7 +387,8 @@ Every sink sees one ``clock_gate`` wrapper, with ``scan_en`` on its test enable.
      - 1
    * - ``u_clock_gate_relay_0`` to ``_3``
      - relay registers in bank N, bank N's reset stages, run-done and
-       east-enable relays (bank 3's also the east reset synchronizer and stages)
+       east-enable relays (bank 3's also the east strip's reset stages and
+       ``east_ready``)
      - 1
    * - ``u_clock_gate_bank_0`` to ``_3``
      - bank N's core logic and its four SRAM clock pins
