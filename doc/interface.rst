@@ -416,7 +416,8 @@ Once a put or delete has been given 2^48 - 1, the counter has no next value,
 and ``SEQUENCE_LOW`` and ``SEQUENCE_HIGH`` read 0. Every later put or delete is
 accepted (``PUT_COUNT`` counts it) and then handled like a command with the
 reserved opcode. It is answered with the error status, locator 0 and sequence 0,
-and is not written, so no get sees it. Gets are still answered, with a bound of
+and is not written, so no get sees it. It takes no node or height, so ``FILL``
+and ``HEIGHT_SEED`` do not move. Gets are still answered, with a bound of
 the lower of their snapshot and 2^48 - 1. A new range starts with a
 ``SEQUENCE_HIGH`` write, which is taken only on an empty engine, or with a core
 reset, which returns the counter to 1.
