@@ -35,7 +35,8 @@ the engine with its default ``NUM_CONTEXTS`` of 6, overrides no parameter,
 reaches into no instance and writes no file. Its own ``CONTEXTS`` must be
 changed with that default. Only the reset checks reach into the RTL, and they
 stand outside the bench that signoff builds. The bench and the model are
-release 1.2's and are locked for the speed grade 8533, so neither may change.
+release 1.2's, with the changes of release 2.0 at a core reset and at the end of
+the sequence range (see Release 2.0).
 
 Stimulus and checking
 ---------------------
@@ -88,10 +89,14 @@ The following rules are checked in every cycle of every run.
    * - Rule
      - Check
    * - Reset
-     - ``cmd_ready``, ``rsp_valid`` and ``flush_tvalid`` are low in every cycle
-       where ``rst_n`` is low. ``rsp_valid`` and ``flush_tvalid`` stay low for
-       8 cycles after ``rst_n`` rises, and ``cmd_ready`` is high by the ninth
-       rising edge.
+     - While ``rst_n`` is low, ``cmd_ready`` and ``rsp_valid`` are low at
+       every rising edge from the third after ``rst_n`` falls, and
+       ``flush_tvalid`` from the fourth, which show what the second and third
+       edges left. ``rsp_valid`` and ``flush_tvalid`` stay low for 8 cycles after
+       ``rst_n`` rises, and ``cmd_ready`` is high by the ninth rising edge.
+   * - Port edges
+     - ``cmd_ready``, ``rsp_valid`` and ``flush_tvalid`` read the same an
+       eighth of a cycle after a rising edge and 5 ps before the next one.
    * - Held outputs
      - A response or beat that is not taken stays valid and unchanged.
    * - Back-pressure
@@ -168,10 +173,13 @@ Runs
      - Reset values, ``paddr[1:0]`` ignored, writes to read-only registers,
        unlisted addresses, ``CONTROL`` and ``HEIGHT_SEED`` (including a write
        of 0), back-to-back transfers, the sequence load after reset (held low
-       word 1), refused with an entry or a context in use, and across the 32-bit
+       word 1), the end of the sequence range (see Release 2.0), the load
+       refused with an entry or a context in use, and across the 32-bit
        boundary, contexts in use and the counters.
    * - ``core_reset``
-     - A core reset in mid-traffic with APB accesses during it (error, read 0),
+     - Five core resets asserted between two ``clk`` edges with all three core
+       outputs high (see Release 2.0). A core reset in mid-traffic with APB
+       accesses during it (error, read 0),
        a command and an APB access in the first cycle after it, 48 writes of
        ``HEIGHT_SEED`` whose start moves by one ``clk`` cycle across the end of
        a core reset (a write that completes without an error must take effect,
@@ -465,9 +473,10 @@ so it failed from a start with ones and, as an unknown output, in the four-state
 simulator, and passed from zeros.
 
 ``make reset-checks`` runs all twelve runs with the checks in the four-state
-simulator (about 15 s), and ``make signoff`` and CI run it. It passed on the RTL,
-and with the copy of mutant 94 in place of ``rtl/`` all twelve runs failed, the
-``resets`` run with ``a_outputs_cleared`` on ``u_bank_3``.
+simulator (about 30 s), and ``make signoff`` and CI run it. It passed on the
+RTL, and with the copy of mutant 94 in place of ``rtl/`` every run of release
+1.2's bench failed, the ``resets`` run with ``a_outputs_cleared`` on
+``u_bank_3``.
 
 Four-state check
 ----------------
@@ -486,8 +495,8 @@ Release 1.1: the FILL register
 
 Release 1.1 added the read-only register ``FILL`` (Memtable engine interface,
 section APB port). The bench in ``tb/`` carries its checks directly, as part of
-release 1.2's bench, which is locked for the speed grade 8533. In release 1.1
-they were a patch applied to a copy of the 1.0 sources.
+release 1.2's bench. In release 1.1 they were a patch applied to a copy of the
+1.0 sources.
 
 - The reference model predicts ``FILL`` as a set of values, since the interface
   lets it lag the accepted puts and deletes by the command in the engine's input
@@ -742,6 +751,165 @@ Weaknesses of these checks:
   gives out its first node, both 511 and 0 are allowed, so a bit that fell early
   together with the count is not caught.
 
+Release 2.0: core reset and sequence end
+----------------------------------------
+
+Release 2.0 changes the ports at a core reset and at the end of the sequence
+range (Memtable engine interface, sections Resets and Sequence numbers). The
+bench follows both.
+
+- After ``rst_n`` falls, a command or response may still move at the first two
+  ``clk`` edges and a beat at the first three. The reset rule therefore judges
+  ``cmd_ready`` and ``rsp_valid`` from the third edge and ``flush_tvalid`` from
+  the fourth, since an edge shows what the one before it left. Transfers at the
+  earlier edges are ignored, because the engine drops them with everything else
+  in flight. The port edges rule samples the outputs an eighth of a cycle after
+  every rising edge and again 5 ps before the next, so an output that falls
+  with ``rst_n`` is caught in any run whose core reset meets one of them high.
+  No sample is taken at an edge, so the rule does not depend on the order of
+  events within a time step.
+- The model's counter stops once it has given out 2^48 - 1. A later put or
+  delete is counted in ``PUT_COUNT``, must answer error with locator 0 and
+  sequence 0, and takes no node, so no get, ``FILL`` read or run sees it.
+  ``SEQUENCE_LOW`` and ``SEQUENCE_HIGH`` must then read 0. A ``SEQUENCE_HIGH``
+  load that is taken, or a core reset, starts a new range. Such a put is
+  handled like a reserved command and leaves the height generator alone, so the
+  model does not advance ``HEIGHT_SEED`` for it, and the register is checked at
+  every quiet point as before.
+
+The tests of both changes are phases of two existing runs, so ``design.json``
+keeps its twelve runs and seeds. Every phase sets its name, which a failure
+prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Phases
+     - What they do and check
+   * - ``apb``
+     - "last three sequences" to "new range", right after phase "sequence
+       load", while every bank is still empty
+     - Loads 0xFFFF_FFFF_FFFD and puts K0, K1 and K2 (locators 1, 2 and 3),
+       each answered before the next. They must be written with sequences
+       0xFFFF_FFFF_FFFD to 0xFFFF_FFFF_FFFF, and a get of K0 at snapshot
+       0xFFFF_FFFF_FFFF must find locator 1. A put of K3 (locator 4) must then
+       answer error and leave ``HEIGHT_SEED`` as it read just before the put,
+       both sequence registers must read 0, and gets of K0 to K3 at that
+       snapshot must answer found 1, 2 and 3 with their own sequences, and
+       absent. Then a put of K0 and a delete of K1 past the end, each with a
+       get of its key accepted while it is in flight, which must still find the
+       old entry. A ``SEQUENCE_HIGH`` write is refused while the bank holds
+       entries and a put after it still errs. After a core reset a put is
+       written with sequence 1. Last, bank 0 is filled with 511 puts and
+       deletes up to 2^48 - 1 while ``FLUSH_PAUSE`` is set. A put past the end
+       leaves ``FILL`` at 0, the load is refused while the bank is frozen, and
+       once its run is handed over a load of 0x2_0000_0100 is taken and the
+       next put is given that sequence.
+   * - ``core_reset``
+     - "outputs high for a reset 0.05 of a cycle after an edge", "reset 0.05
+       of a cycle after an edge" and the same for four more points, then
+       "after the resets between edges", ahead of the mid-traffic reset
+     - Five rounds. Each fills bank 0 so that its run offers the first beat
+       with ``flush_tready`` low, holds a get's response with ``rsp_ready``
+       low and leaves ``cmd_ready`` high, then lowers ``rst_n`` 0.05, 0.3,
+       0.55, 0.8 or 0.97 of a cycle after a rising edge. The three outputs must
+       be high 5 ps before the fall, 5 ps after it and 5 ps before the next
+       edge. ``cmd_ready`` and ``rsp_valid`` must be low 5 ps before the third
+       edge, and all three 5 ps before the fourth and fifth. After 64 cycles
+       of reset the counters, ``STATUS`` and ``FILL`` must read their reset
+       values. Then a run of 511 puts and deletes with gets, under response
+       and stream stalls.
+
+Each round prints what the first four edges left. With the RTL of 2.0 it was
+``111 001 000 000`` (``cmd_ready``, ``rsp_valid``, ``flush_tvalid``) in all
+five rounds.
+
+We ran the twelve runs in the four-state simulator as ``make reset-checks``
+runs them, with its file list including the reset checks, each run's plusargs
+and ``+period_ns=0.9375``. The RTL and macro models were those of 2.0 and those
+of commit 81aad28, which has neither change, with the bench of 2.0 on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of 81aad28
+     - RTL of 2.0
+   * - ``workload``, ``ordering``, ``gap``, ``last_nodes``, ``rotation``,
+       ``full``, ``stalls``, ``apb_reset``, ``random``
+     - pass
+     - pass
+   * - ``apb``
+     - fail in phase "put past the end", put of K3 answered written with
+       sequence 0
+     - pass
+   * - ``core_reset``
+     - fail in phase "reset 0.05 of a cycle after an edge", outputs ``111``
+       5 ps before the fall and ``000`` 5 ps after it
+     - pass
+   * - ``resets``
+     - fail, port edges (``100`` to ``000``) in phase "core reset 0 cycles
+       into a write"
+     - pass
+
+The two failures on 81aad28 read::
+
+   BENCH FAIL test=apb cycle=6737 time=6318837 phase 'put past the end': put tag 89bd key 1040390a41089eb809c4fc9d5d2cbe58 locator 00000004 accepted at cycle 6716 answered written locator 00000004 sequence 0, expected error locator 00000000 sequence 0
+   BENCH FAIL test=core_reset cycle=10497 time=9846650 phase 'reset 0.05 of a cycle after an edge': cmd_ready, rsp_valid and flush_tvalid 111 before rst_n fell, 000 just after, 000 before the edge
+
+With ``+keep_going``, ``apb`` on 81aad28 also showed ``HEIGHT_SEED`` moved by
+the put past the end (0x6E68 against 0xD36E), ``SEQUENCE_LOW`` at 1 after the
+wrap, absent for K0, K1 and K2, found for K3 with sequence 0 and ``FILL``
+counting the put past the end. ``core_reset`` showed all three outputs low 5 ps
+after the fall in each of the five rounds, and the port edges rule failed as
+well in the last four and at the later core resets of the run. The ``random``
+run passes on 81aad28 because its core reset fell while all three outputs were
+low. Release 1.2's bench on the RTL of 2.0 failed ``apb``, ``core_reset`` and
+``resets`` with ``cmd_ready 1`` at an edge while ``rst_n`` was low, and passed
+the other nine.
+
+The tightened reset rule was tried on two copies of the RTL of 2.0. With
+``core_ready`` one edge late, ``cmd_ready`` stayed high at the third edge and
+``apb``, ``core_reset`` and ``resets`` failed with ``cmd_ready 1 ... at edge
+3 after rst_n fell``. With ``east_ready`` one edge late, ``core_reset`` failed
+with ``flush_tvalid 1 at edge 4``.
+
+On the RTL of 2.0, ``make xcheck`` passed and ``make reset-checks`` failed 0 of
+12 runs, in about 30 s. The two runs that took the new phases are longer than in the
+table of Run times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles, four-state simulator
+     - Seconds
+   * - ``apb``
+     - 27,323
+     - 1.5
+   * - ``core_reset``
+     - 139,764
+     - 5.2
+
+In Verilator the two groups of phases took 0.2 s and 0.8 s when each ran
+alone, so the twelve runs stay far below signoff's limit of 40 s. This bench
+was not built in Verilator, and signoff's bench check is its first run there.
+
+Weaknesses of these checks:
+
+- The port edges rule takes a change in the first eighth of a cycle after an
+  edge for that edge's own. The rounds of ``core_reset`` sample around the fall
+  itself, and the first round drops ``rst_n`` inside that eighth.
+- Transfers at the first edges after the fall are not offered in those rounds
+  and are ignored elsewhere. A response to a dropped command that left after
+  the reset would still fail, as a tag not in flight.
+- After ``rst_n`` rises, ``cmd_ready`` is only required high by the ninth
+  edge, since the bench cannot tell when the core has left reset.
+- The sequence end is reached only from loads. A get's bound at the end is
+  checked on a quiet engine and behind a write past the end, never under load.
+- None of this was run on a gate-level netlist.
+
 Not checked
 -----------
 
@@ -769,7 +937,7 @@ Not checked
 - The bank-empty condition for a sequence load is checked at quiet points only,
   where a released bank has drained.
 - Counters are checked exactly when quiet and between bounds during traffic,
-  never near their 2^32 wrap. The 48-bit sequence counter is not run to its
-  wrap.
+  never near their 2^32 wrap. The sequence counter reaches its end only from
+  loads near it, in the ``apb`` run.
 - The exact cycle of the core's exit from reset is not observed, only the
   bound of 8 cycles.
