@@ -202,6 +202,17 @@ block. Area is the cell area without taps, fillers and macros.
      - 0
      - 14,446
 
+   * - `23 <23_8533_port_mends.rst>`_
+     - speed grade 8533: the two port mends (b1717aa); routed, partial
+       sign-off runs, record FAIL on wire length and excepted endpoints, then
+       renewed
+     - +51.2 (sign-off)
+     - 0
+     - +17.9 (sign-off)
+     - 1 edge
+     - 0
+     - 14,582
+
 Rows 12 to 14 are release 1.1, an ECO on the layout of run 10, and rows 15
 and 16 release 1.2, a metal-only ECO on the layout of run 14: their overflow is
 the base's global route, since the ECOs route only the changed nets. Run 17

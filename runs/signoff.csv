@@ -42,16 +42,16 @@ memtable_engine-1.2,synth_cells,77637
 memtable_engine-1.2,timed_endpoints,83934
 memtable_engine-1.2,wire_length_um,1.02546e+06
 memtable_engine_8533,bench_cycles_per_op,15.7
-memtable_engine_8533,cell_area_um2,14446
+memtable_engine_8533,cell_area_um2,14581.6
 memtable_engine_8533,core_area_um2,69818.4
 memtable_engine_8533,die_area_um2,72258.5
-memtable_engine_8533,excepted_endpoints,1018
+memtable_engine_8533,excepted_endpoints,1014
 memtable_engine_8533,exceptions,15
-memtable_engine_8533,hold_slack_ns,0.017606
+memtable_engine_8533,hold_slack_ns,0.017911
 memtable_engine_8533,max_delays_ns,0.9375
 memtable_engine_8533,period_ns,0.9375
-memtable_engine_8533,power_mw,121.114
-memtable_engine_8533,setup_slack_ns,0.042799
-memtable_engine_8533,synth_cells,78036
-memtable_engine_8533,timed_endpoints,83934
-memtable_engine_8533,wire_length_um,1.0245e+06
+memtable_engine_8533,power_mw,120.398
+memtable_engine_8533,setup_slack_ns,0.051221
+memtable_engine_8533,synth_cells,77890
+memtable_engine_8533,timed_endpoints,83932
+memtable_engine_8533,wire_length_um,1.00015e+06
