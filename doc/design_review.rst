@@ -268,7 +268,7 @@ findings of the release 1.0 review that bear on its views are listed below.
      - medium
      - The 2.0 release run is made from a clone that stands where the lock
        applies.
-     - The lock check of run 22, the 2.0 release run: 3 of 3 items passed.
+     - The lock check of run 24, the 2.0 release run: 3 of 3 items passed.
    * - R24
      - Finding of the 1.2 release review: the README's list of 1.1's weak
        points still said that the fall of shift-mode setup at SS was not
@@ -283,11 +283,13 @@ findings of the release 1.0 review that bear on its views are listed below.
      - low
      - CI runs only the configuration of the speed grade 8533. The releases
        of the 933 MHz grade build from their release commits outside CI.
-     - CI's time in run 22's record: 1,155 s on a clean clone of 5c1878a,
-       alone on the machine.
+     - CI's time in run 24's record: 1,078 s on a clean clone of 0120331,
+       beside the layout stages of run 24.
 
 Release 2.0 is the speed grade 8533: release 1.2's block clocked at 937.5 ps
-for LPDDR5X-8533 DRAM, with the same ports, pins, outline and cycle behaviour.
+for LPDDR5X-8533 DRAM, with the same ports, pins and outline, and 1.2's cycle
+behaviour but at a core reset and at the end of the sequence range (interface
+document, sections Resets and Sequence numbers).
 Its plan was read in the same way before the work started, and the faults
 found are listed below.
 
@@ -302,7 +304,7 @@ found are listed below.
      - Covered by
    * - H1
      - The obvious way to meet a shorter period is another register stage, in
-       the traversal step or behind a port. The locked bench holds the
+       the traversal step or behind a port. The bench holds the
        interface's latency bounds (the first flush beat within 202 cycles,
        two cycles a bank for the relays), so a stage that adds a cycle the
        bench counts fails it and breaks the interface the controller is
@@ -311,9 +313,9 @@ found are listed below.
      - No change adds a cycle that the bench counts. The traversal step stays
        three cycles. A ready input with a wide fan-out may get a skid
        register, which adds no latency.
-     - The locked bench on the RTL and the netlists in run 22, the 2.0
-       release run (bench 16 of 16, gate-level 24 of 24, 15.7 cycles per
-       operation); the reset checks on the 8533 RTL (0 of 12 runs failed).
+     - The bench on the RTL and the netlists in run 24, the 2.0 release run
+       (bench 16 of 16, gate-level 24 of 24, 15.7 cycles per operation); the
+       reset checks on the 8533 RTL (0 of 12 runs failed).
    * - H2
      - Folding the 1.1 and 1.2 patches into main's sources makes the patched
        copies fail, since the patches no longer apply, and the flow would
@@ -351,8 +353,8 @@ found are listed below.
    * - H5
      - The bench's twelve runs and their seeds stand in ``design.json``,
        which the lock does not hold, so a run could be dropped or reseeded
-       while the locked bench files stay the same.
+       while the bench files stay the same.
      - medium
      - The bench section of ``design.json`` stays release 1.2's.
-     - The bench items of run 22, the 2.0 release run: 16 of 16 passed with
+     - The bench items of run 24, the 2.0 release run: 16 of 16 passed with
        1.2's twelve runs and seeds.

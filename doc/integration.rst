@@ -726,7 +726,7 @@ them under the names of the section Views.
        use in place of 1.2's
    * - power at TT on the workload
      - 113.6 mW
-     - 121.1 mW (run 22), since the power of the cells and the SRAMs rises
+     - 120.4 mW (run 24), since the power of the cells and the SRAMs rises
        with the clock
    * - spare groups
      - 214 groups, seeded by ECO in release 1.1; release 1.2 uses nine of
@@ -758,7 +758,7 @@ describes.
 The measured figures of the 2.0 layout, its clock report, timing-model arcs,
 power and IR drop, stand in the table that follows.
 
-.. list-table:: Figures of the 2.0 layout (run 22, the release run), against release 1.2 (run 16)
+.. list-table:: Figures of the 2.0 layout (run 24, the release run), against release 1.2 (run 16)
    :header-rows: 1
 
    * - Figure
@@ -766,24 +766,24 @@ power and IR drop, stand in the table that follows.
      - Release 2.0
    * - clock insertion at SS and FF (latest sink)
      - 344.0 and 242.6 ps
-     - 317.9 and 232.3 ps
+     - 323.1 and 233.2 ps
    * - clock skew at SS and FF, SRAM pins included
      - 55.2 and 47.9 ps
-     - 63.7 and 51.6 ps
+     - 56.9 and 48.1 ps
    * - mean register latency at SS, FF (which the chip balances on)
      - 326.8, 228.0 ps
-     - 295.4, 210.6 ps
+     - 301.8, 213.6 ps
    * - power at TT on the workload
      - 113.6 mW
-     - 121.1 mW
+     - 120.4 mW
    * - setup and hold slack inside the block (sign-off)
      - +67.9 and +18.0 ps
-     - +42.8 and +17.6 ps
+     - +51.2 and +17.9 ps
    * - static IR drop, worst rail, at the listed power sources
      - 2.11% (14.8 mV)
-     - 2.40% (16.8 mV, VSS)
+     - 2.37% (16.6 mV, VSS)
 
-.. list-table:: Largest value in each SS timing-model table, by port group (ps, run 22; scripts/liberty_arcs)
+.. list-table:: Largest value in each SS timing-model table, by port group (ps, run 24; scripts/liberty_arcs)
    :header-rows: 1
 
    * - Arc
@@ -791,22 +791,22 @@ power and IR drop, stand in the table that follows.
      - Release 2.0
    * - ``rsp_data`` clock to output
      - 1,030.8
-     - 959.0
+     - 931.0
    * - ``cmd_ready`` clock to output
      - 920.9
-     - 974.4
+     - 878.5
    * - ``flush_tdata`` clock to output
      - 944.4
-     - 849.7
+     - 895.5
    * - ``cmd_data`` setup
      - 58.8
-     - 124.2
+     - 41.7
    * - ``rsp_ready`` setup
      - 24.7
-     - 61.5
+     - 41.9
    * - ``flush_tready`` setup
      - 12.8
-     - 81.7
+     - 63.8
 
 The tables' largest entries sit at their slowest input slew and largest
 load, so they bound the arcs rather than give the value at the chip's own

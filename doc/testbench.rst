@@ -696,13 +696,15 @@ then (``memtable_engine_reset_check``). With mutant 103 in, all 12 runs
 failed; without it, none did. ``tests/cases/bridge_reset_early.patch`` is that
 mutant as a fault entry of the 8533 configuration.
 
-The release run of 2.0 (run 22 in the run records, commit b61e7df) ran the
-sign-off command's mutants check on the 8533 sources: 28 of 30 mutants
-caught over all modules (one more proved equivalent) and 17 of 20 in control
-logic, against bars of 85% and 70%. Its survivors are mutants 13, 21, 94, 102
-and 103, the same as run 20's; 21, 94, 102 and 103 are caught by the reset
-checks, which the mutants check does not run, and 13 only reorders two
-results that finish in the same cycle.
+The release run of 2.0 (run 24 in the run records, commit 0120331) ran the
+sign-off command's mutants check on the 8533 sources with the port mends: 28
+of 30 mutants caught over all modules (one more proved equivalent) and 17 of
+20 in control logic, against bars of 85% and 70%. Its survivors are mutants
+13, 20, 94, 102 and 103. Mutant 20 is the lost reset of bank 0's ``run_done``
+relay, which the draws before the mends numbered 21; the other four keep
+their numbers and changes. 20, 94, 102 and 103 are caught by the reset checks,
+which the mutants check does not run, and 13 only reorders two results that
+finish in the same cycle.
 
 Seen to fail: ``tests/cases/nearly_full_threshold.patch`` makes ``NEARLY_FULL``
 take count bits [8:7] only, so that it rises at 384 nodes. It patches
@@ -910,7 +912,8 @@ Weaknesses of these checks:
   edge, since the bench cannot tell when the core has left reset.
 - The sequence end is reached only from loads. A get's bound at the end is
   checked on a quiet engine and behind a write past the end, never under load.
-- None of this was run on a gate-level netlist.
+- On gate-level netlists these phases ran only inside the sign-off's gatesim
+  check of run 24 (24 of 24 items passed), with no delays.
 
 Not checked
 -----------

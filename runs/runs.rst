@@ -213,6 +213,17 @@ block. Area is the cell area without taps, fillers and macros.
      - 0
      - 14,582
 
+   * - `24 <24_8533_release.rst>`_
+     - release 2.0 with the port mends: release run of 0120331, SIGNOFF PASS
+       with the release bars (30 passed), own checks PASS; layout equal to
+       run 23's
+     - +51.2 (sign-off)
+     - 0
+     - +17.9 (sign-off)
+     - 1 edge
+     - 0
+     - 14,582
+
 Rows 12 to 14 are release 1.1, an ECO on the layout of run 10, and rows 15
 and 16 release 1.2, a metal-only ECO on the layout of run 14: their overflow is
 the base's global route, since the ECOs route only the changed nets. Run 17
